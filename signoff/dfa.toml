@@ -8,6 +8,12 @@ synth = "build/dfa/1_synth.v"
 odb = "build/dfa/9_final.odb"
 gds = "build/dfa/9_final.gds"
 
+[decks]
+# The kit's extra rule decks are left out, as a release leaves them out for a block of over
+# 10,000 cells. On r14's layout the NWell/Activ and latch-up decks, which run flat on one thread,
+# had not finished after more than 3.7 hours; the other extra decks found no marker there.
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/dfa_func.sdc"]
