@@ -379,7 +379,10 @@ proc global_route_settings {} {
   set_global_routing_layer_adjustment Metal3 0.5
   # The memories' abstracts obstruct all of Metal4, so global routing sees no Metal4 over them;
   # a region adjustment there underflows (GRT-0114) and gives those edges 65535 tracks instead.
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal4 0.15
+  # Metal5 keeps more tracks, since r16 ended global routing one horizontal track short in five
+  # cells east of covariance banks 2 and 3, where their data nets leave the stack
+  set_global_routing_layer_adjustment Metal5 0.08
 
   # TopMetal1 takes no adjustment, since its track pitch already allows for its spacing, but the
   # global router takes from it only the tracks under the supply straps. A wire must keep 1.64 um
