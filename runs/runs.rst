@@ -209,6 +209,17 @@ Instances count every placed instance, macros included.
      - not recorded
      - not recorded
      - the change of ``covariance_routing.rst`` on the whole block, 4 threads
+   * - r16
+     - ``make signoff`` in a clean checkout at 62b57a0
+     - global routing, stopped there
+     - -0.53 placed (CI dry run at the same commit), -0.999 after the tree, -0.392 after its repair
+     - -2.87, -20.34, -2.09
+     - after the tree's repair +0.052 slow, +0.043 fast
+     - 5 (Metal3 2, Metal5 3), one track each, east of covariance banks 2 and 3
+     - not reached
+     - not recorded
+     - not recorded
+     - global routing ran out of its 50 congestion iterations and stopped the run (GRT-0116); 71cd2d9 gives Metal5 an adjustment of 0.08 instead of 0.15, as the router proposed, and lets a last overflow pass to the detailed router
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
