@@ -3,6 +3,5 @@ export HOLD_MARGIN = 0.05
 export MACRO_CLOCK_LEAD = 0.9
 # detailed routing stops here; markers left then stand as routing misses
 export ROUTE_ITERATIONS = 20
-# the routed repair routes every net afresh; in r14 (routing settings before 106c141) 10
-# iterations took 32 minutes and left 83 markers; the router stops early at no marker
+# the routed repair's routing stops here; the router stops early at no marker
 export ECO_ROUTE_ITERATIONS = 20

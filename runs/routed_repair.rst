@@ -191,3 +191,98 @@ and the repair's diodes no longer match the new wires (176 antenna nets at
 sign-off). A repair round that the router can route incrementally is therefore still
 missing; until the cause above is found, each round routes the whole block
 again.
+
+Routing only what the repair changed
+------------------------------------
+
+Trial r15e took the routed database of r15 (no router marker) through a
+series of short sessions at 4 threads, to find why reading a routed database
+back and routing it again gave hundreds of thousands of markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - read, ``detailed_route``
+     - 0 markers after iteration 0, no DRT-1010
+   * - read, ``check_antennas``
+     - no wire changed (7,491,501 wire entries before and after)
+   * - read, ``extract_parasitics``
+     - every wire rewritten in place, 3,430,190 entries; at ``prdata[7]`` a
+       turn now carries an extension point
+   * - read, ``extract_parasitics``, ``detailed_route``
+     - 34 DRT-1010 errors at memory pins and ports (``prdata[5]``,
+       ``scan_out[3]``, ``bcast_out[120]``, ``res_data[99]``), run aborted
+   * - the same, with the wires of the 3,651 nets at memory pins and ports
+       removed
+     - 208,505 markers at 30% of iteration 0 with no cell changed (stopped)
+
+Extraction rewrites the wires, and the detailed router misreads the
+rewritten form. Every failed attempt above had extracted, either in the
+session that routed again or in the one that wrote the database it read
+(``eco.tcl`` extracted before it wrote ``8_eco_func.odb``). The regenerated
+guides, the fill and ``detailed_placement`` are not the cause: the same trial
+then repaired the database with all three and routed it incrementally. It
+set every routed wire aside before extraction, ran the repair of ``eco.tcl``,
+unrouted the changed nets and kept the set-aside wire of every other net
+whose pins were unchanged (41 nets merged by buffer removal were caught by
+that comparison), and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+   * - routed, extracted, before repair
+     - -3.516 ns (239 endpoints, TNS -97.45 ns)
+     - -0.208 ns (168 endpoints)
+   * - after repair, changed nets estimated
+     - -1.098 ns (3, TNS -1.88 ns)
+     - +0.051 ns
+   * - routed again, extracted
+     - -1.236 ns (33, TNS -6.55 ns)
+     - -0.020 ns (1)
+
+The repair changed 1,556 cells and unrouted 2,343 nets; 90,038 nets kept
+their wires. The router took 16.5 minutes for pin access and 21.9 minutes
+for five iterations (5,538, 913, 794, 43 and 13 markers; capped at five
+for the trial). Routing moved slow setup by 0.14 ns, against 0.31 ns in
+r14, where every net was routed afresh. Antenna nets went from 36 to 56,
+all on nets routed again, 33 of them ``snap_data`` inputs that the hold
+repair gave delay cells after the antenna repair. r15's database comes
+from an older synthesis, so these setup figures are not the block's.
+
+The repair stage now works this way: ``eco.tcl`` sets the wires aside,
+extracts, repairs and keeps the unchanged nets' wires, and
+``eco_route.tcl`` routes only the unrouted nets and places the fill after
+routing. A second antenna round after that routing is not yet a stage.
+
+Trial r17e ran these two scripts, the test-mode hold repairs between them
+and the final stage on r17's routed database, 4 threads (r17 itself, at
+71cd2d9, still routes every net afresh after its repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+   * - routed, extracted, before repair
+     - -4.408 ns (590 endpoints, TNS -287.42 ns)
+     - -0.077 ns (13)
+   * - after repair, changed nets estimated
+     - -2.630 ns (22, TNS -8.03 ns)
+     - +0.050 ns
+   * - routed again, extracted (final stage)
+     - -2.369 ns (198, TNS -45.89 ns)
+     - +0.047 ns (none)
+
+The repair changed 805 cells in func and 8 in capture, and unrouted 1,282
+nets; 91,725 nets kept their wires. Routing took 32 minutes (pin access 12,
+then 5,822, 711, 574, 4 and 0 markers). After it 30 nets break an antenna
+rule. The worst path is the one the repair could not mend: the
+``sg13g2_o21ai_1`` at (85, 321) um that selects ``output_bank[0]``'s lane
+drives 408 fF with 6.1 ns slew to its buffer at (282, 144) um, on a net that
+the repair left as routed.

@@ -2,14 +2,46 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 # Timing and electrical repair on the routed database, against the parasitics that the router's
-# wires give. Nets that the repair leaves alone keep their extracted parasitics; new and changed
-# nets are estimated from their placement until they are routed again.
+# wires give. Nets that the repair leaves alone keep their extracted parasitics and their wires;
+# new and changed nets are estimated from their placement until the next stage routes them.
 set ::clock_tree_built 1
 # typical as well, since the memories' slew limit on their data inputs is tightest there
 load_stage [stage_file 8_route.odb] {slow typ fast}
 set_propagated_clock [all_clocks]
 set_dont_use $::dont_use_cells
 set_thread_count $::env(THREADS)
+
+# fill comes out so that resized and new cells find room, and goes back after routing
+remove_fillers
+
+# Extraction rewrites every wire of the database in place, and the router misreads the rewritten
+# form (DRT-1010 at memory pins and ports, and hundreds of thousands of markers on the other nets,
+# runs/routed_repair.rst). Each routed wire is therefore set aside with its net's pins, and
+# extraction runs on a copy that is dropped before the database is written.
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set routed_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  $wire detach
+  $copy attach $net
+  dict set routed_wires [$net getName] [list $wire [net_pins $net]]
+}
+puts "routed wires set aside: [dict size $routed_wires]"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -18,13 +50,10 @@ write_corner_spefs [stage_file 8_eco_before.spef]
 read_corner_spefs [stage_file 8_eco_before.spef] {slow typ fast}
 report_stage_timing "routed, extracted, before repair"
 est::set_parasitics_src placement
-report_stage_timing "routed, extracted, with placement estimates for changed nets"
 
-# fill comes out so that resized and new cells find room, and goes back after
-remove_fillers
 set before [instance_states]
 
-# diodes on the nets that break an antenna rule as routed; their nets lose their wires here
+# diodes on the nets that break an antenna rule as routed
 puts "antenna nets as routed: [check_antennas -report_file [stage_file reports/8_eco_antennas_before.rpt]]"
 repair_antennas sg13g2_antennanp -iterations 1
 
@@ -35,8 +64,26 @@ detailed_placement
 check_placement -verbose
 report_stage_timing "routed, after repair, changed nets estimated"
 
-# the wires of every net at a new, resized or moved cell are removed, so the router routes
-# those nets afresh
 unroute_changed_nets $before
+
+# A net keeps its routed wire only if its pins are those it had when routed, since buffer
+# removal merges nets without changing the cells on the kept side.
+set restored 0
+dict for {name entry} $routed_wires {
+  lassign $entry wire pins
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  if {[net_pins $net] ne $pins} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  $wire attach $net
+  incr restored
+}
+puts "routed wires kept: $restored"
 
 write_db [stage_file 8_eco_func.odb]
