@@ -220,6 +220,28 @@ Instances count every placed instance, macros included.
      - not recorded
      - not recorded
      - global routing ran out of its 50 congestion iterations and stopped the run (GRT-0116); 71cd2d9 gives Metal5 an adjustment of 0.08 instead of 0.15, as the router proposed, and lets a last overflow pass to the detailed router
+   * - r17
+     - ``make signoff`` in a clean checkout at 71cd2d9, 8 threads
+     - final database, GDS, views, a full sign-off run and the project's checks
+     - -0.53 placed (as r16), -0.392 after the tree's repair, -5.041 at global route and -2.693 after its repair, -4.408 routed, -2.630 after the routed repair (estimated), -4.701 routed again and extracted (sign-off); recovery -2.221
+     - -2.87, -2.09, -114.41, -18.06, -287.42, -8.03; sign-off setup -75.46 (167 endpoints), recovery -415.6 (478)
+     - routed: func +0.008 slow, -0.072 fast (4 endpoints); capture and shift -0.134 fast (7)
+     - 0
+     - 0 router markers after 8 iterations (40 minutes), and again after the repair's routing of every net; sign-off routing, DRC (main rules) and LVS clean
+     - 1,529,600 (sign-off ``cell_area_um2``)
+     - 93,303 routed and 387,490 fill
+     - synthesis to the routed database 1 h 46 min; worst paths in ``r17_worst_paths.txt``, layout in ``r17_final.png``, misses in ``signoff/pending``
+   * - r17e
+     - trial: r17's routed database through the repair stages of baee8c4, 4 threads
+     - final database
+     - -2.630 after the repair (estimated), -2.369 routed again and extracted
+     - -8.03, -45.89
+     - +0.074 slow, +0.047 fast
+     - 0
+     - 0 router markers after 5 iterations, 32 minutes
+     - not recorded
+     - not recorded
+     - only the 1,282 changed nets routed again (``routed_repair.rst``)
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
@@ -230,7 +252,15 @@ fanout), ``routed_repair.rst`` (the routed repair and the sign-off's corner
 parasitics) and ``covariance_routing.rst`` (the routing over the covariance
 stack). ``r10p_worst_paths.txt`` and
 ``5_place.png`` are from r10p, ``r14_worst_paths.txt`` and ``r14_final.png``
-(the final GDS, Metal2 to Metal5, with the router's markers in red) from r14.
+(the final GDS, Metal2 to Metal5, with the router's markers in red) from r14,
+``r17_worst_paths.txt`` and ``r17_final.png`` (the final GDS, no marker left)
+from r17.
+
+Run r17 is one uninterrupted ``make signoff`` in a clean checkout at 71cd2d9,
+with ``build/`` empty at its start. Its sign-off run ends SIGNOFF FAIL only on
+pending rows that r17 answers (rtl, routing, drc and lvs, all passing) and on
+the missing ``runs/signoff.csv`` (record); a second sign-off run on the same
+layout, with the pending list rewritten for r17, records the figures.
 
 Run r14 is not one uninterrupted ``make signoff`` at one commit. It kept
 r13's clean checkout and the databases from synthesis to detailed routing,

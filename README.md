@@ -16,39 +16,43 @@ Placed layout of run r10p: macros blue, scan flops orange, logic grey, buffers
 green, pass-through stages red. Window banks along the north edge, covariance
 banks south-west, matrices A and V south-east.
 
-The block is **not signed off**. Its last sign-off run is that of run r14, a
-full `signoff run` in func, capture and shift on the GDS of the routed repair
-(`runs/runs.rst` says how r14 continued r13's clean checkout). Every check
-reported except DRC, two of whose rule decks were still running after more
-than three hours at this stop, so the run has no verdict line. Its misses
-stand in `signoff/pending`: setup -0.687 ns and hold -0.035 ns, slew and
-capacitance, routing markers and 4 LVS shorts over the covariance stack, 176
-antenna nets, port-register skew and the register comparison with the RTL.
-The routed repair reached -0.378 ns, and routing every net afresh after it
-gave part of that back (`runs/routed_repair.rst`). The synthesis of 5a8a4d8
-answers the register comparison and has not been through a layout yet.
+The block is **not signed off**. Run r17 is the first `make signoff` of the
+whole level in one pass: from a clean checkout at 71cd2d9 it built the layout
+to GDS and the hand-off views, ran the full `signoff run` in func, capture
+and shift and the project's own checks. Routing, DRC (the kit's main rules),
+LVS, the register comparison with the RTL, power and IR drop pass, and so
+do the bench, gate-level simulation, equivalence, structure, crossings,
+mutants, coverage and the constraint checks. Its misses stand in
+`signoff/pending`: setup -4.701 ns and recovery -2.221 ns at slow, hold
+-0.072 ns at fast in func and -0.134 ns in the test modes, slew and
+capacitance, 143 antenna nets, clock-pin slew on 3 pins, and, in the
+project's clock check, the memory clock lead at fast on four memories. The
+routed repair of r17 reached -2.630 ns and then routed every net afresh,
+which gave most of it back. Since baee8c4 the repair routes only the nets
+that it changed: on r17's database (trial r17e) that ends at -2.369 ns with
+hold met and 30 antenna nets, and has not yet been through a sign-off run.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup at slow_1p08V_125C, 5% OCV, 0.26 ns uncertainty, ideal clocks | no worse than -0.43 ns | WNS -0.27 ns, TNS -0.68 ns, 7 endpoints (r10p); with the synthesis that keeps every register, -0.76 ns, TNS -4.75 ns, 21 endpoints, on a 23-buffer repair chain (5a8a4d8), and with banks 1 and 2 parted -0.53 ns, TNS -2.87 ns, 14 endpoints (106c141) | r10p, fafb5c4; CI dry runs at 5a8a4d8 and 106c141 |
-| Setup after the clock tree, propagated clocks | slack >= 0 | -0.126 ns, TNS -0.24 ns, 3 endpoints | r13, c08fbdd |
-| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.035 ns in func; capture -0.158 ns at fast before and +0.015 ns after its repair (169 buffers); shift +0.051 ns | r13, c08fbdd |
-| Setup and hold at global route | slack >= 0 | setup -0.564 ns (21 endpoints), hold +0.085 ns slow, +0.016 ns fast | r13, c08fbdd |
-| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.687 ns, 60 endpoints, TNS -10.59 ns; pclk -0.198 ns | r14 |
-| Routed hold, fast, every mode | >= 0 | -0.035 ns, 3 endpoints at covariance bank 3's data inputs | r14 |
-| Hold and removal in capture and shift | >= 0 | removal passes; hold as in func | r14 |
-| Detailed routing (sign-off `routing`) | no marker | 83 router markers after 10 iterations; sign-off: 86 markers and 44 shorts with supply nets, all over the covariance stack | r14 |
-| Antenna | no violation | 176 nets | r14 |
-| Power and static IR drop (sign-off `power`, `ir`) | drop at most 5% | 71.8 mW from the workload, drop 0.07% (0.89 mV) fed at the assumed chip-grid crossings | r14 |
-| Gate-level bench, equivalence, structure, crossings (sign-off) | pass | all pass; `rtl` finds 642 registers whose next state differs (synthesis of c08fbdd); with the synthesis of 5a8a4d8 `rtl` passes on the scan netlist | r14; 5a8a4d8 on its scan netlist |
-| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | 0.81 ns in func at slow, within the limit in capture and shift; 297 ps on 2 pins | r14 |
-| LVS | clean | 4 shorts, one VDD to VSS, from the routing markers | r14 |
-| DRC | clean | 1,288 M2.b and 258 NW.b1 markers where covariance banks 1 and 2 abut, 3 more at routing markers; the NWell and Activ deck and the latch-up deck unfinished after 2 hours | r14 |
-| Global-route overflow | 0 | 0 | r13 and r14 |
-| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan, pins, layers and chains, scan shift and the four-state reset simulation pass; the clock check fails on matrix V's memory clock lead at fast, 0.236 ns against 0.3 | r14 |
-| Size | about 33,000 placed instances (estimate) | 73,657 logic cells, 87,833 placed instances at LAGS 4 (r10p); 92,600 routed instances and 388,078 fill cells (r14) | r10p, fafb5c4; r14 |
+| Setup after the clock tree, propagated clocks | slack >= 0 | -0.392 ns, TNS -2.09 ns, 11 endpoints | r17, 71cd2d9 |
+| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.043 ns in func after its repair | r17, 71cd2d9 |
+| Setup and hold at global route | slack >= 0 | setup -2.693 ns after the stage's repair (49 endpoints), hold +0.047 ns slow, -0.037 ns fast (5 endpoints) | r17, 71cd2d9 |
+| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -4.701 ns, 167 endpoints, TNS -75.46 ns; recovery -2.221 ns, 478 endpoints; pclk met; with only the changed nets routed again -2.369 ns (flow's report, trial r17e) | r17, 71cd2d9; r17e, baee8c4 |
+| Routed hold, fast, every mode | >= 0 | func -0.072 ns (4 endpoints); with only the changed nets routed again +0.047 ns (trial r17e) | r17; r17e |
+| Hold and removal in capture and shift | >= 0 | removal passes; hold -0.134 ns at fast, -0.020 ns at typical (7 endpoints, APB request data into covariance scan inputs) | r17 |
+| Detailed routing (sign-off `routing`) | no marker | 0 router markers after 8 iterations, and again after the repair's routing; sign-off: no marker, open or short | r17 |
+| Antenna | no violation | 143 nets; 30 with only the changed nets routed again (trial r17e) | r17; r17e |
+| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | 73.4 mW from the workload, drop 0.069% (0.82 mV) on VSS and 0.066% on VDD, fed at the assumed chip-grid crossings | r17 |
+| Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | all pass; `rtl` proves 9,539 of 10,552 registers' next states and every output, the rest equal over 64 random runs of 20,000 cycles | r17 |
+| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | port registers within the limit in every mode (func 0.479 ns at slow); clock-pin slew 457 ps on 3 pins | r17 |
+| LVS | clean | clean: 480,793 instances, 94,232 nets and 885 ports compared | r17 |
+| DRC | clean | clean on the kit's main rules (590 rules); the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r17 |
+| Global-route overflow | 0 | 0; r16 stopped at 5, one track each, before the Metal5 adjustment of 71cd2d9 | r17 |
+| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan, pins, layers and chains, scan shift and the four-state reset simulation pass; the clock check fails on the memory clock lead at fast of covariance banks 0 to 2 and matrix V (0.219 to 0.297 ns against 0.3) | r17 |
+| Size | about 33,000 placed instances (estimate) | 73,657 logic cells, 87,833 placed instances at LAGS 4 (r10p); 93,303 routed instances and 387,490 fill cells (r17) | r10p, fafb5c4; r17 |
 | Synthesized logic cells (sign-off `size`) | at most 99,000 | 73,657 | r10p, fafb5c4 |
 | Macros | at most 10, none withdrawn | 10, none withdrawn | r10p, fafb5c4 |
 | Outline | 2:1, 52% starting utilization | core 2,739.8 x 1,368.4 um, 52.1% | r10p, fafb5c4 |
@@ -57,7 +61,7 @@ answers the register comparison and has not been through a layout yet.
 | Bench against the model | every beat equal | 12 of 12 runs pass | CI dry run, 4fb7006 |
 | Coverage (sign-off `coverage`) | 90% of lines and branches | 99.9% and 99.8%, 17 of 798 points excluded with reasons | CI dry run, 4fb7006 |
 | Mutants | 26 of 30, 14 of 20 | pass, 8 survivors each with its reason | CI dry run, 4fb7006 |
-| Scan | 8 chains, balanced within one flop | 8 chains of 1,260 or 1,261 flops, pass-through left out, shift simulated on the final netlist | r14 |
+| Scan | 8 chains, balanced within one flop | 8 chains of 1,268 or 1,269 flops, pass-through left out, shift simulated on the final netlist | r17 |
 | Memory clocks | balanced with their registers | fed 0.5 to 1.3 ns ahead of their read registers, for the memories' 1 ns input hold | r10, 8be408e |
 | Test clock | APB registers with the core in capture and shift | 2.50 ns mean (2.35 to 2.65 ns) against the core's 2.60 ns in capture, placement parasitics | r11 tree, d17ae1a |
 
@@ -84,26 +88,19 @@ um2 without abc's buffers and ties) and 822,000 um2 of macros, and places as
 under its RTL name and code, which gives 73,864 logic cells (1,114,936 um2)
 and 10,534 flip-flops from the same RTL (CI dry run).
 
-Open, each with its figure in `signoff/pending` from the sign-off of r14:
-routing over the covariance banks, where nets between the channels on either
-side of banks 1 and 2 cross the memories between their Metal4 supply stripes
-and under the Metal5 memory grid (83 router markers, 4 LVS shorts); routed
-setup (-0.687 ns) and hold (-0.035 ns at fast), slew and capacitance, which
-came back when the routed repair's routing rerouted every net; 176 antenna
-nets, since that routing ran after the repair's diodes; port-register skew in
-func and clock slew on two pins; DRC, where covariance banks 1 and 2 abut
-and their edge shapes break the Metal2 and NWell spacing rules; the memory
-clock lead of matrix V at fast in the project's clock check; and the
-register comparison with the RTL, answered by the synthesis of 5a8a4d8. Commit 106c141 answers the
-routing over the covariance stack (TopMetal1 tracks and strap blockages for
-global routing, `runs/covariance_routing.rst`), with which trial r15 routed
-r13's placement without a marker, and parts banks 1 and 2. The next steps
-are a run through layout with these, and a repair round after routing that
-the router can take incrementally, with an antenna round after it.
-
-In the test modes r10p missed hold and removal by 1.78 ns. In r14 capture
-and shift fail only the 3 hold endpoints that they share with func, and
-their port-register skew is within the limit.
+Open, each with its figure in `signoff/pending` from the sign-off of r17:
+routed setup (-4.701 ns) and recovery (-2.221 ns) at slow, and hold at fast
+(-0.072 ns in func, -0.134 ns in capture and shift), slew and capacitance,
+and 143 antenna nets, which the routing of every net afresh after r17's
+routed repair left worse than the repair did; the worst setup paths run through the lane select
+of the covariance output across banks 1 and 2, and the recovery path
+through the core reset's tree of small buffers; clock-pin slew on 3 pins
+that hang on a branch net of the covariance clock; and the memory clock
+lead at fast in the project's clock check. The repair of baee8c4 routes
+only what it changed (trial r17e: -2.369 ns, hold met, 30 antenna nets).
+The next steps are a sign-off run with it, a second antenna round after
+its routing, and the lane select and reset tree, which the repair does not
+mend on routed wires.
 
 The planned size is corrected in the specification
 (`doc/specification.rst`, section Correlator lags and size): the block is
@@ -126,8 +123,10 @@ placed timing report; `signoff run --early` on the placed database; the
 withdrawn-macro and macro-count check on the netlist and DEF; the floorplan
 and scan check; the four-state reset simulation of the synthesized netlist;
 and the scan shift simulation of the placed netlist. It ends with a line
-`N passed, N failed`. CI stops at placement, since the routed layout takes
-about three hours more with 20 routing iterations (r13: synthesis to the routed database in 2 h 44 min at 8 threads).
+`N passed, N failed`. CI stops at placement, since the layout to GDS takes
+about three hours at 8 threads (r17: synthesis to the routed database in 1 h
+46 min, the routed repair and its routing 1 h, the final stage, GDS and
+views 10 minutes) and the sign-off run 40 minutes more.
 
 ## Make targets
 
