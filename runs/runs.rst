@@ -259,8 +259,13 @@ from r17.
 Run r17 is one uninterrupted ``make signoff`` in a clean checkout at 71cd2d9,
 with ``build/`` empty at its start. Its sign-off run ends SIGNOFF FAIL only on
 pending rows that r17 answers (rtl, routing, drc and lvs, all passing) and on
-the missing ``runs/signoff.csv`` (record); a second sign-off run on the same
-layout, with the pending list rewritten for r17, records the figures.
+the missing ``runs/signoff.csv`` (record); make's own summary of the steps
+was 5 passed, 2 failed (the sign-off run and the project's clock check). A
+second full sign-off run on the same layout, ``signoff run signoff/dfa.toml
+--record`` with the pending list rewritten for r17, ends SIGNOFF OPEN (25
+passed; antenna, slack, clocks and electrical open, all on the pending list)
+and wrote ``runs/signoff.csv``, the figures that the sign-off's record check
+holds later runs to.
 
 Run r14 is not one uninterrupted ``make signoff`` at one commit. It kept
 r13's clean checkout and the databases from synthesis to detailed routing,

@@ -19,7 +19,10 @@ banks south-west, matrices A and V south-east.
 The block is **not signed off**. Run r17 is the first `make signoff` of the
 whole level in one pass: from a clean checkout at 71cd2d9 it built the layout
 to GDS and the hand-off views, ran the full `signoff run` in func, capture
-and shift and the project's own checks. Routing, DRC (the kit's main rules),
+and shift and the project's own checks. A second full sign-off run on the
+same layout, with the pending list written for r17, ends SIGNOFF OPEN (25
+checks passed; antenna, slack, clocks and electrical open, each on the
+pending list) and recorded the figures in `runs/signoff.csv`. Routing, DRC (the kit's main rules),
 LVS, the register comparison with the RTL, power and IR drop pass, and so
 do the bench, gate-level simulation, equivalence, structure, crossings,
 mutants, coverage and the constraint checks. Its misses stand in
