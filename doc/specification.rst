@@ -396,9 +396,10 @@ Run 3. Datapath 2 rotates by ``theta``, and two products give the complex sine.
 
 Run 3 needs ``theta`` from run 2, so the three runs follow one another.
 
-The angle unit delivers its results 78 cycles after its start: one cycle per
-iteration for each of the 72 iterations, and six more for the sine products
-after run 3. The scaling products of ``a - d`` and of run 2's magnitude are
+The angle unit delivers its results 80 cycles after its start: one cycle per
+iteration for each of the 72 iterations, one cycle after each of runs 1 and 2
+that sets the next run's start values from the registers, and six more for the
+sine products after run 3. The scaling products of ``a - d`` and of run 2's magnitude are
 formed while the runs go on. The shared multiplier takes three cycles for a
 product, one for its operands, one for the partial products of the operand
 parts and one for their sum.
@@ -496,12 +497,12 @@ through the angle unit. Cycles count from the first cycle of the slot.
        starts in cycle 19
      - 5
    * - angle unit, runs 1 to 3 with the scaling and sine products, results
-       in cycle 97
-     - 78
+       in cycle 99
+     - 80
    * - start of the next stream
      - at cycle 125
 
-The loop takes 97 cycles of the 125, which leaves 28 cycles of margin. A
+The loop takes 99 cycles of the 125, which leaves 26 cycles of margin. A
 diagonal value of the next pair that the stream changes is written in the
 first cycles of the stream, so it is ready before the off-diagonal entry. The next stream starts only after the last write of the
 current stream.
@@ -757,7 +758,9 @@ controller owns and which must carry no added logic. There are eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within one flop and stitched
 by placement, each on the scan clock. No chain ends on the first stage of a
 synchronizer. The SRAMs are not scanned. ``scan_out`` is tied to 0 in the RTL
-and driven by the chains after stitching.
+and driven by the chains after stitching. Each chain's ends pass an AND gate
+with ``test_mode``, so that outside test mode ``scan_out`` stays 0 as in the
+RTL and ``scan_in`` reaches no flop.
 
 The clock gates use ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, so
 every gate is transparent while ``scan_en`` is 1. With ``test_mode`` at 1 the
@@ -841,6 +844,20 @@ Changes after the freeze:
        although the trace is complete a cycle before the shift is taken. The
        main reads use the shift from cycle 44, so the sweep and pass figures
        of ``make bench`` on this change stay at 15,000 and 4,096 cycles.
+   * - The angle unit sets the start values of runs 2 and 3 (the swap of
+       run 1's result, the run 2 magnitude, ``INVK20`` and ``theta``) in a
+       cycle of its own after each run, from its registers, so that each
+       iteration's sum drives only its own register. Its latency grows from
+       78 to 80 cycles, and its results come in cycle 99 of the slot instead
+       of 97 (section Rotation schedule). The iteration's shift and add form
+       a module of their own in synthesis.
+     - Run r20, routed and extracted: setup -1.914 ns at slow_1p08V_125C,
+       87 endpoints, every one in the angle unit. The worst path ran from
+       ``y_shift_low_inverse[0]`` through the barrel shift and the 32-bit
+       add of ``x_next``, then 13 repair buffers in series to the loads of
+       run 1's swap and run 2's magnitude, and the step select into ``x``,
+       ``y`` and ``run2_magnitude``. The slot stays at 125 cycles, so the
+       sweep and pass figures stay at 15,000 and 4,096 cycles.
 
 Sizes and margins
 =================

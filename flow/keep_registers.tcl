@@ -15,3 +15,7 @@ wreduce
 opt_clean
 
 setattr -set keep 1 {t:$_*DFF*}
+
+# Abc maps each module for delay and then recovers area up to that module's longest path. The angle
+# unit's iteration stays a module of its own, so that the core's longer paths do not relax it.
+setattr -mod -set keep_hierarchy 1 dfa_cordic_step*

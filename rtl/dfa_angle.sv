@@ -25,16 +25,18 @@ module dfa_angle (
   // step numbers, counted from the start cycle
   localparam logic [6:0] STEP_KX = 7'd4;
   localparam logic [6:0] STEP_RUN1_LAST = 7'd24;
-  localparam logic [6:0] STEP_RUN2_LAST = 7'd48;
-  localparam logic [6:0] STEP_MAGNITUDE_OPERAND = 7'd49;
-  localparam logic [6:0] STEP_MAGNITUDE = 7'd52;
-  localparam logic [6:0] STEP_DIAGONAL = 7'd53;
-  localparam logic [6:0] STEP_SATURATE = 7'd54;
-  localparam logic [6:0] STEP_RUN3_LAST = 7'd72;
-  localparam logic [6:0] STEP_SINE = 7'd73;
-  localparam logic [6:0] STEP_SIGMA_IM_OPERAND = 7'd74;
-  localparam logic [6:0] STEP_SIGMA_RE = 7'd76;
-  localparam logic [6:0] STEP_LAST = 7'd77;
+  localparam logic [6:0] STEP_RUN1_SWAP = 7'd25;
+  localparam logic [6:0] STEP_RUN2_LAST = 7'd49;
+  localparam logic [6:0] STEP_RUN2_SWAP = 7'd50;
+  localparam logic [6:0] STEP_MAGNITUDE_OPERAND = 7'd51;
+  localparam logic [6:0] STEP_MAGNITUDE = 7'd54;
+  localparam logic [6:0] STEP_DIAGONAL = 7'd55;
+  localparam logic [6:0] STEP_SATURATE = 7'd56;
+  localparam logic [6:0] STEP_RUN3_LAST = 7'd74;
+  localparam logic [6:0] STEP_SINE = 7'd75;
+  localparam logic [6:0] STEP_SIGMA_IM_OPERAND = 7'd76;
+  localparam logic [6:0] STEP_SIGMA_RE = 7'd78;
+  localparam logic [6:0] STEP_LAST = 7'd79;
 
   logic               busy;
   logic [6:0]         step;
@@ -50,8 +52,9 @@ module dfa_angle (
   // step decodes
   logic               iterating;
   logic               following;
-  logic               run1_last;
+  logic               run1_swap;
   logic               run2_last;
+  logic               run2_swap;
   logic               load_first;
   logic               load_magnitude;
   logic               load_sine;
@@ -86,18 +89,6 @@ module dfa_angle (
   logic signed [31:0] b_re_scaled;
   logic signed [31:0] b_im_scaled;
 
-  logic signed [31:0] x_shifted_high;
-  logic signed [31:0] x_shifted_low;
-  logic signed [31:0] y_shifted_high;
-  logic signed [31:0] y_shifted_low;
-  logic signed [23:0] u_shifted_high;
-  logic signed [23:0] u_shifted_low;
-  logic signed [23:0] w_shifted_high;
-  logic signed [23:0] w_shifted_low;
-  logic signed [31:0] x_shifted;
-  logic signed [31:0] y_shifted;
-  logic signed [23:0] u_shifted;
-  logic signed [23:0] w_shifted;
   logic signed [27:0] arctangent_next;
   logic signed [27:0] arctangent;
   logic               turn_positive;
@@ -190,28 +181,30 @@ module dfa_angle (
     endcase
   end
 
-  // one cordic iteration, each half of a datapath shifted by its own copy of the iteration
-  assign x_shifted_high = x >>> x_shift_high;
-  assign x_shifted_low = x >>> x_shift_low;
-  assign y_shifted_high = y >>> (~y_shift_high_inverse);
-  assign y_shifted_low = y >>> (~y_shift_low_inverse);
-  assign u_shifted_high = u >>> u_shift_high;
-  assign u_shifted_low = u >>> u_shift_low;
-  assign w_shifted_high = w >>> (~w_shift_high_inverse);
-  assign w_shifted_low = w >>> (~w_shift_low_inverse);
-  assign x_shifted = {x_shifted_high[31:16], x_shifted_low[15:0]};
-  assign y_shifted = {y_shifted_high[31:16], y_shifted_low[15:0]};
-  assign u_shifted = {u_shifted_high[23:12], u_shifted_low[11:0]};
-  assign w_shifted = {w_shifted_high[23:12], w_shifted_low[11:0]};
-
   // runs 1 and 2 vector on the sign of y, run 3 rotates on the sign of z
   assign turn_positive = rotation_mode ? z[27] : !y[31];
 
-  assign x_next = turn_positive ? x + y_shifted : x - y_shifted;
-  assign y_next = turn_positive ? y - x_shifted : y + x_shifted;
+  dfa_cordic_step u_step (
+    .turn_positive(turn_positive),
+    .x(x),
+    .y(y),
+    .u(u),
+    .w(w),
+    .x_shift_high(x_shift_high),
+    .x_shift_low(x_shift_low),
+    .y_shift_high_inverse(y_shift_high_inverse),
+    .y_shift_low_inverse(y_shift_low_inverse),
+    .u_shift_high(u_shift_high),
+    .u_shift_low(u_shift_low),
+    .w_shift_high_inverse(w_shift_high_inverse),
+    .w_shift_low_inverse(w_shift_low_inverse),
+    .x_next(x_next),
+    .y_next(y_next),
+    .u_next(u_next),
+    .w_next(w_next)
+  );
+
   assign z_next = turn_positive ? z + arctangent : z - arctangent;
-  assign u_next = turn_positive ? u + w_shifted : u - w_shifted;
-  assign w_next = turn_positive ? w - u_shifted : w + u_shifted;
 
   // sequence
   always_comb begin
@@ -247,8 +240,9 @@ module dfa_angle (
     if (!rst_n) begin
       iterating <= 1'b0;
       following <= 1'b0;
-      run1_last <= 1'b0;
+      run1_swap <= 1'b0;
       run2_last <= 1'b0;
+      run2_swap <= 1'b0;
       load_first <= 1'b0;
       load_magnitude <= 1'b0;
       load_sine <= 1'b0;
@@ -261,10 +255,12 @@ module dfa_angle (
       last <= 1'b0;
       rotation_mode <= 1'b0;
     end else begin
-      iterating <= start || (busy && step < STEP_RUN3_LAST);
+      iterating <= start || (busy && step < STEP_RUN3_LAST && step != STEP_RUN1_SWAP - 7'd1
+                             && step != STEP_RUN2_SWAP - 7'd1);
       following <= shift_enable;
-      run1_last <= busy && !start && (step == STEP_RUN1_LAST - 7'd1);
+      run1_swap <= busy && !start && (step == STEP_RUN1_SWAP - 7'd1);
       run2_last <= busy && !start && (step == STEP_RUN2_LAST - 7'd1);
+      run2_swap <= busy && !start && (step == STEP_RUN2_SWAP - 7'd1);
       load_first <= start;
       load_magnitude <= busy && !start && (step == STEP_MAGNITUDE_OPERAND - 7'd1);
       load_sine <= busy && !start && (step == STEP_SINE - 7'd1);
@@ -318,7 +314,9 @@ module dfa_angle (
     end
   end
 
-  // datapath 1 runs all three, datapath 2 follows run 1 and then holds the phase factor
+  // Datapath 1 runs all three, datapath 2 follows run 1 and then holds the phase factor. The start
+  // values of runs 2 and 3 are set in a cycle of their own after each run, from the registers, so
+  // that the iteration's sum drives only its own register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
@@ -340,22 +338,20 @@ module dfa_angle (
         u <= u_next;
         w <= w_next;
       end
-      if (run1_last) begin
-        z <= '0;
-        if (kx[27]) begin
-          x <= x_next <<< 1;
-          y <= -32'(kx);
-          z <= HALFPI;
-        end else begin
-          x <= 32'(kx);
-          y <= x_next <<< 1;
-        end
+    end else if (run1_swap) begin
+      z <= '0;
+      if (kx[27]) begin
+        x <= x <<< 1;
+        y <= -32'(kx);
+        z <= HALFPI;
+      end else begin
+        x <= 32'(kx);
+        y <= x <<< 1;
       end
-      if (run2_last) begin
-        x <= INVK20;
-        y <= '0;
-        z <= z_next >>> 1;
-      end
+    end else if (run2_swap) begin
+      x <= INVK20;
+      y <= '0;
+      z <= z >>> 1;
     end
   end
 
@@ -379,8 +375,8 @@ module dfa_angle (
         multiplier_a <= KQ16;
         multiplier_b <= (30'(a_held) - 30'(d_held)) <<< 2;
       end
-      if (run2_last) begin
-        run2_magnitude <= x_next[29:0];
+      if (run2_swap) begin
+        run2_magnitude <= x[29:0];
       end
       if (load_magnitude) begin
         multiplier_a <= INVK2Q16;
@@ -516,11 +512,68 @@ module dfa_angle (
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start && busy))
     else $error("angle start while busy");
   a_magnitude_range: assert property (@(posedge clk) disable iff (!rst_n)
-    !run2_last || (x_next[31:29] == {3{x_next[29]}}))
+    !run2_swap || (x[31:29] == {3{x[29]}}))
     else $error("run 2 magnitude exceeds the multiplier operand");
   a_step_decodes: assert property (@(posedge clk) disable iff (!rst_n)
     (last == (busy && step == STEP_LAST)) && (run2_last == (busy && step == STEP_RUN2_LAST))
-    && (iterating == (busy && step <= STEP_RUN3_LAST)))
+    && (run1_swap == (busy && step == STEP_RUN1_SWAP)) && (run2_swap == (busy && step == STEP_RUN2_SWAP))
+    && (iterating == (busy && step <= STEP_RUN3_LAST && step != STEP_RUN1_SWAP && step != STEP_RUN2_SWAP)))
     else $error("angle step decode out of step");
+
+endmodule
+
+// One iteration of both datapaths. Synthesis keeps it as a block of its own, so that its logic is
+// mapped for delay and not relaxed to the longest path of the whole core.
+module dfa_cordic_step (
+  input  logic               turn_positive,
+  input  logic signed [31:0] x,
+  input  logic signed [31:0] y,
+  input  logic signed [23:0] u,
+  input  logic signed [23:0] w,
+  input  logic [4:0]         x_shift_high,
+  input  logic [4:0]         x_shift_low,
+  input  logic [4:0]         y_shift_high_inverse,
+  input  logic [4:0]         y_shift_low_inverse,
+  input  logic [4:0]         u_shift_high,
+  input  logic [4:0]         u_shift_low,
+  input  logic [4:0]         w_shift_high_inverse,
+  input  logic [4:0]         w_shift_low_inverse,
+  output logic signed [31:0] x_next,
+  output logic signed [31:0] y_next,
+  output logic signed [23:0] u_next,
+  output logic signed [23:0] w_next
+);
+
+  logic signed [31:0] x_shifted_high;
+  logic signed [31:0] x_shifted_low;
+  logic signed [31:0] y_shifted_high;
+  logic signed [31:0] y_shifted_low;
+  logic signed [23:0] u_shifted_high;
+  logic signed [23:0] u_shifted_low;
+  logic signed [23:0] w_shifted_high;
+  logic signed [23:0] w_shifted_low;
+  logic signed [31:0] x_shifted;
+  logic signed [31:0] y_shifted;
+  logic signed [23:0] u_shifted;
+  logic signed [23:0] w_shifted;
+
+  // each half of a datapath shifted by its own copy of the iteration
+  assign x_shifted_high = x >>> x_shift_high;
+  assign x_shifted_low = x >>> x_shift_low;
+  assign y_shifted_high = y >>> (~y_shift_high_inverse);
+  assign y_shifted_low = y >>> (~y_shift_low_inverse);
+  assign u_shifted_high = u >>> u_shift_high;
+  assign u_shifted_low = u >>> u_shift_low;
+  assign w_shifted_high = w >>> (~w_shift_high_inverse);
+  assign w_shifted_low = w >>> (~w_shift_low_inverse);
+  assign x_shifted = {x_shifted_high[31:16], x_shifted_low[15:0]};
+  assign y_shifted = {y_shifted_high[31:16], y_shifted_low[15:0]};
+  assign u_shifted = {u_shifted_high[23:12], u_shifted_low[11:0]};
+  assign w_shifted = {w_shifted_high[23:12], w_shifted_low[11:0]};
+
+  assign x_next = turn_positive ? x + y_shifted : x - y_shifted;
+  assign y_next = turn_positive ? y - x_shifted : y + x_shifted;
+  assign u_next = turn_positive ? u + w_shifted : u - w_shifted;
+  assign w_next = turn_positive ? w - u_shifted : w + u_shifted;
 
 endmodule

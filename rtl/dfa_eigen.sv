@@ -46,14 +46,14 @@ module dfa_eigen (
   localparam logic [3:0] ANGLE_GROUP = 4'd3;
   localparam logic [3:0] A_GROUP_LAST = 4'd14;
   localparam logic [6:0] ANGLE_START_CYCLE = 7'd19;
-  localparam logic [6:0] ANGLE_DONE_CYCLE = 7'd97;
+  localparam logic [6:0] ANGLE_DONE_CYCLE = 7'd99;
   localparam logic [6:0] STREAM_WRITES_END = 7'd80;
   localparam logic [6:0] READ_A_PP_CYCLE = 7'd14;
   localparam logic [6:0] READ_A_QQ_CYCLE = 7'd15;
   localparam logic [6:0] READ_B_RE_CYCLE = 7'd16;
   localparam logic [6:0] READ_B_IM_CYCLE = 7'd17;
 
-  localparam int ANGLE_LATENCY = 78;
+  localparam int ANGLE_LATENCY = 80;
   localparam int LANE_LATENCY = 5;
 
   localparam logic [1:0] READ_NONE = 2'd0;

@@ -1,6 +1,6 @@
 module tb_angle;
 
-  localparam int LATENCY = 78;
+  localparam int LATENCY = 80;
 
   logic               clk;
   logic               rst_n;
