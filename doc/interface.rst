@@ -186,7 +186,7 @@ alone does at every port group.
      - ``clk``
      - follows the chains
      - Scan chain outputs. Tied to 0 in the RTL and driven by the stitched
-       chains in the netlist.
+       chains in the netlist, gated by ``test_mode``, so 0 outside test mode.
 
 The block has 883 pins.
 

@@ -336,12 +336,14 @@ Scan shift simulation
 ``tests/gates/scan_chains.py`` traces the chains of the placed netlist. From
 each ``scan_in`` port it follows the net through buffers and inverters to the
 one ``SCD`` pin that it reaches, takes that flop's Q net and repeats until the
-net reaches ``scan_out`` of the same index. It fails when a net reaches no
-``SCD`` or more than one, when a chain ends at another port, when a scan flop
-is in no chain or in two, when the lengths differ by more than one flop, when
-a chain ends on the first stage of a synchronizer (a flop named ``stage1``),
-or when a chain passes an inverter, which the bench does not model. The
-table gives the chains of ``5_place.v`` from the CI dry run at a0b4957.
+net reaches ``scan_out`` of the same index. It passes the AND gates with
+``test_mode`` at the chain's ends (``scan_in_gate`` and ``scan_out_gate``).
+It fails when a net reaches no ``SCD`` or more than one, when a chain ends at
+another port, when a scan flop is in no chain or in two, when the lengths
+differ by more than one flop, when a chain ends on the first stage of a
+synchronizer (a flop named ``stage1``), or when a chain passes an inverter,
+which the bench does not model. The table gives the chains of ``5_place.v``
+from the CI dry run at a0b4957, before the gates were added.
 
 .. list-table::
    :header-rows: 1

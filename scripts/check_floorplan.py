@@ -92,7 +92,8 @@ def through_buffers(net):
             if iterm.isOutputSignal():
                 continue
             inst = iterm.getInst()
-            if re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", inst.getMaster().getName()):
+            scan_gate = re.match(r"scan_(in|out)_gate_\d+$", inst.getName()) and iterm.getMTerm().getName() == "A"
+            if scan_gate or re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", inst.getMaster().getName()):
                 output = inst.findITerm("X").getNet()
                 if output is not None:
                     nets.append(output)
@@ -246,6 +247,17 @@ def check_chains(block, passthrough_flops, chains):
     check({inst.getName() for inst in plain} == excluded,
           f"{len(plain)} flops without scan, expected exactly the {len(excluded)} pass-through flops")
 
+    test_mode_nets = set()
+    port = block.findBTerm("test_mode")
+    pending = [port.getNet()] if port is not None and port.getNet() is not None else []
+    while pending:
+        net = pending.pop()
+        test_mode_nets.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal() and re.match(r"sg13g2_buf_\d+$", iterm.getInst().getMaster().getName()):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    pending.append(output)
     lengths = []
     seen = set()
     for index in range(chains):
@@ -271,6 +283,11 @@ def check_chains(block, passthrough_flops, chains):
                 break
         loads, ends = through_buffers(net) if net is not None else ([], [])
         check(f"scan_out[{index}]" in ends, f"chain {index} does not end on scan_out[{index}]")
+        for end in ("in", "out"):
+            gate = block.findInst(f"scan_{end}_gate_{index}")
+            held = gate.findITerm("B").getNet() if gate is not None else None
+            check(held is not None and held.getName() in test_mode_nets,
+                  f"scan_{end}[{index}] is not gated by test_mode")
         lengths.append(length)
         if not check(length > 0, f"chain {index} holds no flop"):
             continue

@@ -102,6 +102,22 @@ proc chain_end {inst} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
+# Each chain's ends pass an AND gate with test_mode, so that outside test mode scan_out is 0 as the
+# RTL ties it and no scan_in reaches a flop. The chain's end flops, which can sit deep in a gated
+# branch of the tree, are then no port registers of the functional mode.
+proc test_mode_gate {net gate_name net_name beside} {
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $gate_name]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  set gated [odb::dbNet_create $block $net_name]
+  [$gate findITerm X] connect $gated
+  lassign [$beside getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gated
+}
+
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -132,6 +148,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+  set previous [test_mode_gate $previous "scan_in_gate_$chain" "scan_in_gated_$chain" [lindex $order 0]]
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [net_of [$inst findITerm Q] "scan_q_[$inst getId]"]
@@ -151,7 +168,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect $previous
+  $scan_out connect [test_mode_gate $previous "scan_out_gate_$chain" "scan_out_gated_$chain" [lindex $order end]]
   puts "scan chain $chain: $length flops, ends on [[lindex $order end] getName]"
 }
 

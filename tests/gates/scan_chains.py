@@ -11,6 +11,8 @@ PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+AND = re.compile(r"^sg13g2_and2_\d+$")
+SCAN_GATE = re.compile(r"^\\?scan_(in|out)_gate_\d+$")
 CHAINS = 8
 
 
@@ -49,6 +51,8 @@ class Netlist:
                 found += self.follow(pins["X"], inverted, seen)
             elif INVERTER.match(cell) and pin == "A":
                 found += self.follow(pins["Y"], not inverted, seen)
+            elif SCAN_GATE.match(name) and AND.match(cell) and pin == "A":
+                found += self.follow(pins["X"], inverted, seen)
         match = re.fullmatch(r"scan_out\[(\d+)\]", net)
         if match:
             found.append(("port", int(match[1]), inverted))
