@@ -30,12 +30,12 @@ proc report_clock_figures {file} {
 proc remove_buffer_chains {} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
+    if {![regexp {(^|/)rebuffer\d+$} [$inst getName]]} {
       continue
     }
     set input [[$inst findITerm A] getNet]
     foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {(^|/)rebuffer\d+$} [[$iterm getInst] getName]]} {
         lappend chained [$inst getName] [[$iterm getInst] getName]
       }
     }
