@@ -56,14 +56,80 @@ Tried
      - the trace to shift paths lose their leading-one search; no layout run
        yet
 
-Next
-----
+Cause in synthesis
+------------------
 
-The iteration has to lose logic depth in the RTL. A second cycle for each
-iteration would add 72 cycles to each of the 120 rotations of a sweep,
-which the budget of 16,000 cycles a sweep (15,000 now) does not allow.
-Within one cycle, the step's select can leave the add path (the swap at the
-end of run 1 and the loads of run 2's end taken a cycle later from the
-registers, since they happen once a run), and the shift can take its amount
-from a one-hot register so that it is one level of and-or gates. Either
-needs the bench, coverage and mutants again and a new layout run.
+The synthesized netlist alone, timed at slow_1p08V_125C with ideal clocks,
+no wires and the buffers that abc puts in (OpenSTA on ``1_synth.v``), shows
+the same paths as the layout: ``x[31]`` at 11.38 ns from
+``y_shift_low_inverse[0]`` in r20's synthesis, against 8.5 ns required. The
+adder in them is about 19 gates deep, a carry chain rather than the
+Kogge-Stone tree that synthesis maps the adders to before abc.
+
+The flow's abc script (the ORFS area script, ``ABC_AREA = 1``) maps a
+module for delay and then recovers area on every path up to the longest
+path of that module. Its delay target (``ABC_CLOCK_PERIOD_IN_PS``) does not
+enter that script. The core is one flat module, so its longest path, in abc's
+own wire-load and fanout model, sets the target for all the rest, and the
+CORDIC adders came back as chains. The angle unit synthesized alone, the
+same way, gave 6.95 ns for its worst path, and its iteration alone, 5.41 ns
+with 0.5 ns of input delay.
+
+Change
+------
+
+Commit 08a725c makes two changes, both in the RTL freeze section of the
+specification.
+
+1. The iteration (both datapaths' shifts and adds) is the module
+   ``dfa_cordic_step``, which synthesis keeps as a module of its own
+   (``flow/keep_registers.tcl``), so that abc maps it for delay. It holds
+   no register, so every register keeps its name.
+2. The start values of runs 2 and 3 (the swap of run 1's result, the run 2
+   magnitude, ``INVK20`` and ``theta``) are set in a cycle of their own after
+   each run, from the registers. The iteration's sum then drives only its own
+   register, and the step select loses its run-end arms. The latency grows
+   from 78 to 80 cycles inside the slot of 125.
+
+Commit ade3774 then matches repair buffers by the last part of their name,
+since inside the kept module the resizer names them
+``u_eigen.u_angle.u_step/rebufferN``.
+
+Result before layout
+--------------------
+
+Trials on this machine, 4 threads, each from a fresh synthesis of the
+changed RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20 (833c603)
+     - RTL change, flat synthesis
+     - RTL change, iteration kept
+   * - Synthesized ``x``/``y`` paths, unplaced, worst
+     - 11.38 ns
+     - 11.60 ns
+     - 7.41 ns
+   * - Worst path of the core, unplaced
+     - 11.38 ns (``u_angle.x[31]``)
+     - 11.60 ns (``u_angle.y[31]``)
+     - 9.36 ns (``u_angle.diagonal_q_sum[26]``)
+   * - Logic cells without buffers and ties
+     - 73,667
+     - 73,664
+     - 74,011
+   * - Setup after the placement stage's repair (the stage's log)
+     - -0.796 ns, 30 endpoints
+     - not placed
+     - -0.176 ns, 10 endpoints
+
+In the placed trial the worst path by the placement report (slow corner only)
+is -0.61 ns, ``y[31]`` to ``x[11]`` through the turn signal's fanout tree and
+19 ``rebuffer`` cells in series; the next is -0.17 ns. Removing the chained
+rebuffers on that database made setup worse (-0.61 to -0.76 ns), so the chains
+there isolate loads rather than only adding delay. The unit benches of the
+angle unit and the eigensolver, the sign-off's bench (15,000 cycles a sweep),
+coverage and mutants pass on the change, and the sign-off's rtl check passes on
+its synthesis (1,002 of 34,732 compare points rest on random cycles).
