@@ -765,3 +765,64 @@ proc report_stack_nets {file} {
   close $channel
   puts "nets across covariance banks 1 and 2: $count, in $file"
 }
+
+proc macro_output_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc macro_read_slack {} {
+  set pins {}
+  foreach iterm [macro_output_pins] {
+    lappend pins [iterm_pin $iterm]
+  }
+  set path [find_timing_paths -through $pins -path_delay max]
+  return [get_property $path slack]
+}
+
+# A memory output drives only a short net to one cell beside the memory, since its limit at fast
+# (64 fF) is far below a net that leaves the memory's edge. An output with more than one load, or a
+# load beyond reach of the pin, gets a buffer at the pin, which legalization then puts beside the
+# memory.
+proc buffer_macro_outputs {reach buffer_master} {
+  set reach_dbu [ord::microns_to_dbu $reach]
+  estimate_parasitics -placement
+  set slack_before [macro_read_slack]
+  set count 0
+  foreach iterm [macro_output_pins] {
+    set net [$iterm getNet]
+    lassign [iterm_location $iterm] x y
+    set loads [llength [$net getBTerms]]
+    set far $loads
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      incr loads
+      lassign [iterm_location $load] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach_dbu} {
+        set far 1
+      }
+    }
+    if {$loads <= 1 && !$far} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $buffer_master \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name macro_out_buffer -net_name macro_out
+    incr count
+  }
+  estimate_parasitics -placement
+  puts [format "memory output buffers: %d, worst read path slack %.3f ns before, %.3f ns after" \
+    $count $slack_before [macro_read_slack]]
+}

@@ -180,6 +180,8 @@ buffer_ports -inputs -outputs
 # buffer_ports leaves out an input under case analysis
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+buffer_macro_outputs 20 sg13g2_buf_4
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
