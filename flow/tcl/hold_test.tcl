@@ -20,6 +20,9 @@ report_stage_timing "$mode, before hold repair"
 
 set before [instance_states]
 remove_fillers
+
+# gates of the test inputs are constant in func and have their fanout repaired only here
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 10
 detailed_placement
 check_placement -verbose
