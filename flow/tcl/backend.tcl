@@ -753,10 +753,7 @@ proc report_stack_nets {file} {
     if {!($below && $above)} {
       continue
     }
-    set report [sta::redirect_string_begin; report_net -digits 4 [$net getName]; sta::redirect_string_end]
-    if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $report -> low high]} {
-      error "no total capacitance for [$net getName]"
-    }
+    lassign [net_capacitance $net] low high
     set driver [driver_of $net]
     set master [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
     puts $channel [format "%s %s %.4f %.4f" [$net getName] $master $low $high]
@@ -764,6 +761,114 @@ proc report_stack_nets {file} {
   }
   close $channel
   puts "nets across covariance banks 1 and 2: $count, in $file"
+}
+
+# lowest and highest total capacitance of a net over the loaded corners, in pF
+proc net_capacitance {net} {
+  set report [sta::redirect_string_begin; report_net -digits 4 [$net getName]; sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $report -> low high]} {
+    error "no total capacitance for [$net getName]"
+  }
+  return [list $low $high]
+}
+
+# cell pins over a slew or capacitance limit at any loaded corner by the current parasitics, each
+# with its line of the report
+proc electrical_violators {} {
+  set report [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators -no_line_splits; sta::redirect_string_end]
+  set wanted [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)$} $line -> inst_name pin]} {
+      dict lappend wanted $inst_name [list $pin [string trim $line]]
+    }
+  }
+  set violators {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    foreach entry [dict get $wanted $name] {
+      lassign $entry pin line
+      lappend violators [list [$inst findITerm $pin] $line]
+    }
+  }
+  return $violators
+}
+
+# The driver of each such pin's net, since a load over the slew limit is repaired at its driver.
+# Clock nets are left to the tree.
+proc electrical_drivers {} {
+  set drivers [dict create]
+  foreach entry [electrical_violators] {
+    set iterm [lindex $entry 0]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [driver_of $net]}]
+    if {$driver ne ""} {
+      dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+    }
+  }
+  return [dict values $drivers]
+}
+
+# Each such driver gets a strong cell at its pin, so that the routed wire, detour and all, is driven
+# by a cell whose limit holds it: a buffer or inverter is resized to its 8x form and any other driver
+# gets an 8x buffer beside it. The 8x cells take 2.4 pF at slow, over six times the worst routed
+# net of r20 (368 fF), so a new route of the net that is longer still stays within the limit.
+proc repair_routed_drivers {} {
+  # Capacitance first, since a change drops the parasitics of the nets on the changed cell. A net
+  # that the timing repair changed has none until it is estimated again.
+  set drivers {}
+  foreach driver [electrical_drivers] {
+    set capacitance "no parasitics"
+    if {![catch {net_capacitance [$driver getNet]} range]} {
+      set capacitance [format "%.1f fF" [expr {[lindex $range 1] * 1000}]]
+    }
+    lappend drivers [list $driver $capacitance]
+  }
+  foreach entry $drivers {
+    lassign $entry driver capacitance
+    set inst [$driver getInst]
+    set net [$driver getNet]
+    set master [[$inst getMaster] getName]
+    set pin [$inst getName]/[[$driver getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive] && $drive < 8} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      puts "routed drive: $pin $master resized to sg13g2_${kind}_8, net [$net getName] $capacitance"
+      continue
+    }
+    lassign [iterm_location $driver] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name routed_drive_buffer -net_name routed_drive_net]
+    puts "routed drive: $pin $master buffered by [get_full_name $buffer], net [$net getName] $capacitance"
+  }
+}
+
+# pins over a limit, split by whether their net keeps its routed wire and so its extracted
+# parasitics, or was changed and is estimated from placement until it is routed again
+proc report_routed_electrical {label} {
+  set routed {}
+  set changed {}
+  foreach entry [electrical_violators] {
+    lassign $entry iterm line
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend routed $line
+    } else {
+      lappend changed $line
+    }
+  }
+  puts "== electrical $label: [llength $routed] pins over on routed nets, [llength $changed] on changed nets"
+  foreach line $routed {
+    puts "  routed  $line"
+  }
+  foreach line $changed {
+    puts "  changed $line"
+  }
 }
 
 proc macro_output_pins {} {

@@ -49,6 +49,7 @@ write_spef [stage_file 8_eco_before.spef]
 write_corner_spefs [stage_file 8_eco_before.spef]
 read_corner_spefs [stage_file 8_eco_before.spef] {slow typ fast}
 report_stage_timing "routed, extracted, before repair"
+report_routed_electrical "routed, extracted, before repair"
 est::set_parasitics_src placement
 
 set before [instance_states]
@@ -59,12 +60,19 @@ repair_antennas sg13g2_antennanp -iterations 1
 
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap
+
+# repair_design finds the routed nets over a limit but builds its buffers on the Steiner tree of
+# their pins, which has no detour round the covariance memories, so it leaves them as they are.
+# Their drivers are made strong here instead: after the setup repair, whose unbuffering could take
+# such a buffer out again, and before the hold repair, since a stronger driver shortens hold paths.
+repair_routed_drivers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 10
 detailed_placement
 check_placement -verbose
 report_stage_timing "routed, after repair, changed nets estimated"
 
 unroute_changed_nets $before
+report_routed_electrical "after repair"
 
 # A net keeps its routed wire only if its pins are those it had when routed, since buffer
 # removal merges nets without changing the cells on the kept side.
