@@ -55,8 +55,9 @@ SIGNOFF_STEPS = views signoff-run final-macros final-floorplan check-clocks fina
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, which the record check then compares with
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/dfa
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/dfa
 
 final-macros: gds
 	$(PYTHON) scripts/check_macros.py --max 10 $(DFA_BUILD)/1_synth.v $(DFA_BUILD)/9_final.v $(DFA_BUILD)/9_final.def $(DFA_BUILD)/9_final.gds

@@ -160,7 +160,7 @@ views 10 minutes) and the sign-off run 40 minutes more.
 | `make views` | GDS, LEF abstract, Liberty for slow, typical and fast, netlist, SDC and SPEF in `build/dfa/views` |
 | `make check-macros`, `make check-floorplan`, `make check-clocks` | the project's own layout checks |
 | `make xsim`, `make xsim-rtl`, `make scan-sim` | the four-state reset simulation of the netlist, the four-state simulation of the RTL and the scan shift simulation |
-| `make signoff` | the whole level from a clean checkout to GDS and views, the full sign-off run and the project's own checks on the final layout |
+| `make signoff` | the whole level from a clean checkout to GDS and views, the full sign-off run and the project's own checks on the final layout; with `RECORD=1` the sign-off run records its figures in `runs/signoff.csv` |
 | `make picture` | the layout pictures in `runs/` |
 | `make ci` | all that CI runs |
 
