@@ -337,3 +337,69 @@ final report:
 Trial r20e ran the same stage on r20's routed database with the rebuffer
 chains removed after the setup repair and a second setup pass: -1.533 ns
 estimated against -1.536 ns, so it was not taken (``angle_iteration.rst``).
+
+Routed nets over a slew or capacitance limit (commit b8ad610)
+-------------------------------------------------------------
+
+r20's sign-off found 39 pins over the slew limit and 42 over capacitance at
+slow, most of them on nets that routing sends round the covariance stack.
+The routed stage's ``repair_design`` counts these nets from the extracted
+parasitics (52 slew and 60 capacitance misses in r20's log) but builds its
+buffers on the Steiner tree of the pins, which has no detour, so it left
+them as routed. On r20's routed database, 204 pins are over a limit at some
+corner by the extraction and none by placement estimates. Besides the pair
+sums across the stack, the drivers are weak gates (``a221oi_1``,
+``o21ai_1``, ``mux2_1``) driving 130 to 340 fF, and the window's ``A_DOUT``
+and covariance ``A_DIN`` nets.
+
+``repair_routed_drivers`` (``flow/tcl/backend.tcl``) now runs in the routed
+stage after the setup repair and before the hold repair. It takes the driver
+of every pin over a limit at any loaded corner, resizes a buffer or inverter
+to its 8x form and puts an ``sg13g2_buf_8`` at any other driver's pin, so
+that the routed wire, detour and all, is driven by a cell whose limit holds
+it. ``report_routed_electrical`` lists the pins still over, split into nets
+that keep their routed wires and changed nets.
+
+Trial r20g ran the routed stage's repair on r20's routed database (3
+threads, no routing afterwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - r20g
+   * - Pins over a limit before the repair, extracted
+     - 204
+     - 204
+   * - Drivers changed by the new step
+     -
+     - 61 (5 resized, 56 buffered, every buffer within 14 um of its driver)
+   * - Pins over after the repair, routed nets / changed nets
+     - not measured
+     - 0 / 0
+   * - Setup at slow after the repair, estimated
+     - -1.536 ns, 62 endpoints
+     - -1.536 ns, 54 endpoints
+   * - Hold after the repair, slow / fast
+     - +0.100 / +0.050 ns
+     - +0.100 / +0.050 ns
+   * - Cells changed, nets unrouted
+     - 1,351 / 2,088
+     - 1,738 / 2,631
+
+Run before the hold repair, the step took fast hold to -0.185 ns (13
+endpoints), since stronger drivers shorten hold paths; hence its place. The
+legalization after it moved some input-port buffers near the north edge up to
+146 um (34 um in r20), where six of the new buffers sit. No global-route
+margin was added: the routed-to-estimate factor of 1.51 holds for the 117
+nets across the stack only, and a blanket margin of a third would buffer
+every net.
+
+The test-mode sessions of the routed stage (``flow/tcl/hold_test.tcl``) now
+run ``repair_design`` too. r20's fanout miss in capture and shift,
+``_244601_/Y`` with 9 loads, is a NAND of ``test_mode`` and an input that is
+constant in func, where the flow repairs, so nothing repaired it. On r20's
+repaired database in capture mode the step put 3 buffers into 3 nets and left
+``_244601_/Y`` with 2 loads; hold stayed at +0.050 ns. The shift session was
+not run in that trial.
