@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 AND = re.compile(r"^sg13g2_and2_\d+$")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;", re.M)
 SCAN_GATE = re.compile(r"^\\?scan_(in|out)_gate_\d+$")
 CHAINS = 8
 
@@ -35,6 +36,8 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
         if not self.cells:
             raise ValueError("no cell instance found")
+        # a port driven straight by a cell keeps that cell's net name, with an assign to the port
+        self.ports = {net: port for port, net in ASSIGN.findall(text)}
 
     def follow(self, net, inverted=False, seen=None):
         """(scan flop, its inversion) that the net reaches through buffers and inverters, or the end port net."""
@@ -53,7 +56,7 @@ class Netlist:
                 found += self.follow(pins["Y"], not inverted, seen)
             elif SCAN_GATE.match(name) and AND.match(cell) and pin == "A":
                 found += self.follow(pins["X"], inverted, seen)
-        match = re.fullmatch(r"scan_out\[(\d+)\]", net)
+        match = re.fullmatch(r"scan_out\[(\d+)\]", self.ports.get(net, net))
         if match:
             found.append(("port", int(match[1]), inverted))
         return found
