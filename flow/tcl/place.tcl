@@ -168,7 +168,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $scan_out connect [test_mode_gate $previous "scan_out_gate_$chain" "scan_out_gated_$chain" [lindex $order end]]
+  set gated [test_mode_gate $previous "scan_out_gate_$chain" "scan_out_gated_$chain" [lindex $order end]]
+
+  # buffer_ports leaves out outputs that are constant in func, so the port gets its buffer here
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm X] connect $buffered
+  $scan_out connect $buffered
+  set box [$scan_out getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
   puts "scan chain $chain: $length flops, ends on [[lindex $order end] getName]"
 }
 
