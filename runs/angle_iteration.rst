@@ -133,3 +133,58 @@ there isolate loads rather than only adding delay. The unit benches of the
 angle unit and the eigensolver, the sign-off's bench (15,000 cycles a sweep),
 coverage and mutants pass on the change, and the sign-off's rtl check passes on
 its synthesis (1,002 of 34,732 compare points rest on random cycles).
+
+Result in layout (run r23)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at slow, func
+     - r20
+     - r23
+   * - Placement stage, after its last repair
+     - -0.796 ns, 30 endpoints
+     - -0.180 ns, 9 endpoints
+   * - After the tree's repair
+     - -0.635 ns, 53 endpoints
+     - -0.241 ns, 11 endpoints
+   * - Global route, after its repair
+     - -1.060 ns, 51 endpoints
+     - -0.272 ns, 16 endpoints
+   * - Routed and extracted, before the routed repair
+     - -2.077 ns, 398 endpoints
+     - -2.236 ns, 287 endpoints
+   * - After the routed repair, changed nets estimated
+     - -1.536 ns, 62 endpoints
+     - -0.304 ns, 3 endpoints
+   * - Final database, extracted (flow report)
+     - -1.914 ns, 87 endpoints, TNS -65.74 ns
+     - -0.690 ns, 50 endpoints, TNS -4.87 ns
+
+No path of the iteration is among r23's worst. The final report's worst
+path (``reports/9_final_clocks.rpt``) runs from ``u_angle.d_held[1]``
+through the subtraction of ``a - d`` for the first multiplier operand to
+``b_lower[9]``: 2.3 ns of logic, then 33 rebuffers in series (3.4 ns; 15
+numbered by the routed repair and 18 by an earlier stage's repair), then the
+operand select. The next are ``b_upper[0]`` from
+the same subtraction (-0.29 ns), ``x[3]`` from the eigensolver's read
+pipeline (``a_pipe_kind[1]``, -0.25 ns), ``a_write_data[18]`` (-0.22 ns)
+and ``eigenvalue_0[16]`` (-0.15 ns).
+
+Trial r23c, on r23's final database with its extracted parasitics (3
+threads, no routing): removing the 33 chained rebuffers of the violating
+paths gave -0.390 ns (estimated), 51 endpoints, with ``b_upper[0]`` worst;
+so the chain costs the ``b_lower`` path 3 ns, and the rest of the misses are
+subtractions and selects that abc relaxed in the flat part of the core.
+
+Next
+----
+
+The subtraction and sum of ``a`` and ``d``, the diagonal sums and the angle
+accumulation are flat logic, which abc relaxes as it did the iteration. They
+can go into kept modules as the iteration did, or take their operands from
+the angle unit's inputs a cycle earlier. The setup repair's rebuffer chains
+need a limit in every repair after the tree: its move sequence without
+rebuffering in the routed stage, or chain removal on the violating paths
+followed by sizing only.

@@ -182,3 +182,27 @@ On the final layout ``make check-clocks`` passes at slow, typical and fast,
 with the least memory lead 0.556 ns at slow and 0.266 ns at fast (covariance
 bank 2), inside the bands of 0.30 and 0.12 ns. The sign-off's clock checks
 of r20 are in ``runs/signoff.csv`` and the pending list.
+
+Port registers and scan chain ends (run r23)
+--------------------------------------------
+
+r20's sign-off found the port-register skew of clk over its limit at slow
+(0.723 ns against 0.5) and typical (0.577 ns) on 3 of 791 port registers,
+worst ``u_covariance.bank_register[202]``, the last flop of scan chain 0,
+clocked deep in the covariance unit's gated tree at 2.963 ns against a mean
+of 2.24 ns. In func the chain's ends are port registers only through the
+scan ports. Since commit 49d085a each chain's ``scan_in`` and ``scan_out``
+pass an AND gate with ``test_mode`` (``test_mode_gate`` in
+``flow/tcl/place.tcl``), so that in func, where ``test_mode`` is 0,
+``scan_out`` is 0 as the RTL ties it and ``scan_in`` reaches no flop. The
+floorplan check and the chain tracer follow the gates and fail where a chain
+end is not held by ``test_mode``.
+
+In r23's sign-off the port registers of clk in func are 776, and their
+clock arrivals lie within 0.148 ns of the mean at slow, 0.111 ns at typical
+and 0.075 ns at fast. Two side effects showed there: ``buffer_ports`` leaves
+out outputs that are constant in func, so the six ``scan_out`` ports that
+the test-mode repair did not buffer meet the gate directly (the sign-off's
+``port_buffers``; the placement stage adds a buffer at each port since
+bcfaffc), and ``scan_in[0]`` misses hold at fast in capture and shift by
+0.018 ns through its gate.

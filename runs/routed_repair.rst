@@ -403,3 +403,57 @@ constant in func, where the flow repairs, so nothing repaired it. On r20's
 repaired database in capture mode the step put 3 buffers into 3 nets and left
 ``_244601_/Y`` with 2 loads; hold stayed at +0.050 ns. The shift session was
 not run in that trial.
+
+Run r23
+-------
+
+The routed stage of r23 (commit b8ad610), from ``logs/8_eco.log``,
+``8_eco_capture.log``, ``8_eco_shift.log``, ``8_eco_route.log`` and
+``9_final.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Changes
+   * - routed, extracted, sign-off corners
+     - -2.236 (287 endpoints)
+     - -0.147 (29)
+     - 163 pins over a slew or capacitance limit on routed nets; antenna
+       repair on the routed nets, 42 diodes
+   * - electrical repair
+     -
+     -
+     - 66 slew, 43 capacitance and 3 fanout misses; 65 buffers in 112 nets,
+       6 cells resized
+   * - setup repair, func
+     - -1.343 at its start, -0.304 (3) at its end, estimated
+     -
+     - 10 buffers out, 42 in, 74 cells resized
+   * - routed-driver repair
+     -
+     -
+     - 41 drivers: 3 resized to 8x, 38 given an ``sg13g2_buf_8`` at the pin
+   * - hold repair, func
+     - -0.304 (3), estimated
+     - +0.050
+     - 117 hold buffers; then 0 pins over a limit on routed or changed nets
+   * - hold in capture and shift
+     -
+     - +0.050
+     - 6 hold buffers in capture
+   * - routing of the changed nets
+     -
+     -
+     - 1,111 cells changed, 1,753 nets routed again, 95,746 wires kept;
+       0 markers
+   * - antenna rounds
+     -
+     -
+     - 34 nets, 60 diodes, then none
+   * - final, extracted
+     - -0.690 (50)
+     - +0.047
+     - flow report on ``9_final.odb``

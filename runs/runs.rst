@@ -286,6 +286,28 @@ Instances count every placed instance, macros included.
      - as r20
      - as r20
      - its only change, the critical-net preference of global routing, gave r17's global routing unchanged in a trial, so it would have repeated r20
+   * - r22
+     - ``make route`` in a clean checkout at ade3774, 8 threads
+     - placement, stopped there
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - stopped 22 minutes in, so that one run would carry the routed-driver repair, the memory output buffers and the test-mode design repair as well
+   * - r23
+     - ``make signoff`` in a clean checkout at b8ad610, 8 threads
+     - final database and GDS by ``make signoff``, then the sign-off run with ``--record`` by hand
+     - -0.180 placed, -0.241 after the tree's repair, -1.155 at global route and -0.272 after its repair, -2.236 routed and extracted, -0.304 after the routed repair (estimated), -0.690 final
+     - -0.7, -0.78, -62.59, -1.87, -139.91, -0.88, -4.87 final (50 endpoints)
+     - after the tree +0.052 slow, +0.036 fast; at global route +0.060 slow, -0.259 fast (16 endpoints); after the routed repair +0.058 slow, +0.050 fast; final +0.071 slow, +0.047 fast
+     - 0, without the overflow allowance
+     - 0 router markers after 7 iterations; the repair's routing 0 markers; antenna rounds 34 nets, then none
+     - 1,567,680 (sign-off ``cell_area_um2``)
+     - not recorded
+     - the angle unit's start values in cycles of their own and its iteration kept as a module in synthesis (RTL), gated scan chain ends, memory output buffers, the routed-driver repair, design repair in the test-mode sessions
 
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
@@ -339,6 +361,13 @@ database, and sign-off is the ``slack`` check.
      - -2.077, -1.536
      - -1.914 final and sign-off
      - -1.914
+   * - r23
+     - -0.180
+     - -0.827, -0.241
+     - -1.155, -0.272
+     - -2.236, -0.304
+     - -0.690
+     - -0.690
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
@@ -353,8 +382,33 @@ stack), ``reset_recovery.rst`` (the staged core reset) and
 ``r14_final.png`` (the final GDS, Metal2 to Metal5, with the router's markers
 in red) from r14, ``r17_worst_paths.txt`` and ``r17_final.png`` (the final
 GDS, no marker left) from r17, and ``r20_worst_paths.txt`` (written by
-``scripts/worst_paths.py`` from r20's sign-off run) and ``final.png`` and
-``final_small.png`` (``make picture``, by unit) from r20.
+``scripts/worst_paths.py`` from r20's sign-off run), ``r23_worst_paths.txt``
+from r23's sign-off run, and ``final.png`` and ``final_small.png`` (drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, the commands of
+``make picture``, by unit) from r23. ``memory_outputs.rst`` gives the memory
+output buffers.
+
+Run r23 is ``make signoff`` in a clean checkout at b8ad610, with ``build/``
+empty at its start and 8 threads, from synthesis to the GDS (synthesis to the
+routed database 1 h 23 min, the routed repair, its routing and the antenna
+rounds 52 min). Make's own sign-off step started once the GDS was written,
+without ``--record``; it was stopped, and the sign-off run was started again
+with ``--record`` into ``build/signoff/r23``, so that one run judged the
+layout and recorded its figures in ``runs/signoff.csv``. The views, the macro,
+floorplan and clock checks and both four-state simulations passed by their
+make targets. The scan shift check failed there on the chain tracer of
+b8ad610, which did not follow a port that a cell drives directly (each
+``scan_out`` hangs on its gate's net, written as an assign); it was run again
+on r23's final netlist with the tracer of 2bff71e (``make scan-sim``).
+While r23's sign-off was pending, the scan check was first started as ``make
+final-scan`` from another checkout with ``DFA_BUILD`` set to r23's build
+folder. That checkout's platform folder differs, so make rebuilt synthesis,
+floorplan, scan insertion, grid and placement into r23's folder, and was
+stopped in the tree stage. The rewritten ``1_synth.v`` has the same checksum
+as the trial synthesis of the same RTL and settings; ``2_floorplan.odb`` to
+``5_place.odb`` of r23 are the rebuilt ones. The tree, global route, routed
+and final databases, the final netlist and the GDS, which the sign-off reads,
+were not touched.
 
 Run r20 is ``make signoff`` in a clean checkout at 833c603, with ``build/``
 empty at its start and 8 threads, from synthesis to the GDS (synthesis to
