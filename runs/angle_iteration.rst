@@ -176,7 +176,11 @@ Trial r23c, on r23's final database with its extracted parasitics (3
 threads, no routing): removing the 33 chained rebuffers of the violating
 paths gave -0.390 ns (estimated), 51 endpoints, with ``b_upper[0]`` worst;
 so the chain costs the ``b_lower`` path 3 ns, and the rest of the misses are
-subtractions and selects that abc relaxed in the flat part of the core.
+subtractions and selects that abc relaxed in the flat part of the core. Trial
+r23s continued from there with a setup repair without buffering
+(``-skip_buffering``, moves unbuffer, size up and clone): it made no change
+in its first iteration and then stopped with a segmentation fault of
+OpenROAD, so it gives no figure.
 
 Next
 ----
