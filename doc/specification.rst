@@ -858,6 +858,18 @@ Changes after the freeze:
        run 1's swap and run 2's magnitude, and the step select into ``x``,
        ``y`` and ``run2_magnitude``. The slot stays at 125 cycles, so the
        sweep and pass figures stay at 15,000 and 4,096 cycles.
+   * - The angle unit takes the sum and the difference of ``a`` and ``d``
+       from its operand inputs in the start cycle, so that the multiplier
+       operand loaded a cycle later is a select between registers. The
+       eigensolver's start of the angle unit is a register, decoded from
+       the read pipeline's stage 1 a cycle ahead. Latency and slot cycles
+       are unchanged.
+     - Run r23, sign-off at slow_1p08V_125C: setup -0.690 ns from
+       ``u_angle.d_held[1]`` through the 30-bit subtraction and the operand
+       select into ``multiplier_b`` (``b_lower[9]``), -0.293 ns to
+       ``b_upper[0]`` on the same subtraction, and -0.252 ns from
+       ``a_pipe_kind[1]`` through the start decode and two fanout trees of
+       ``sg13g2_buf_1`` into the select of ``x[3]``.
 
 Sizes and margins
 =================

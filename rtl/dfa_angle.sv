@@ -48,6 +48,7 @@ module dfa_angle (
   logic signed [23:0] a_held;
   logic signed [23:0] d_held;
   logic signed [24:0] sum_ad;
+  logic signed [24:0] difference_ad;
 
   // step decodes
   logic               iterating;
@@ -362,18 +363,22 @@ module dfa_angle (
       d_held <= '0;
       zero_b <= 1'b0;
       sum_ad <= '0;
+      difference_ad <= '0;
       multiplier_a <= '0;
       multiplier_b <= '0;
       run2_magnitude <= '0;
     end else if (start) begin
       a_held <= a;
       d_held <= d;
+      // sum and difference are taken from the operand registers in the start cycle, so that the
+      // multiplier operand below is only a select between registers
+      sum_ad <= 25'(a) + 25'(d);
+      difference_ad <= 25'(a) - 25'(d);
       zero_b <= (b_re == '0) && (b_im == '0);
     end else if (busy) begin
       if (load_first) begin
-        sum_ad <= 25'(a_held) + 25'(d_held);
         multiplier_a <= KQ16;
-        multiplier_b <= (30'(a_held) - 30'(d_held)) <<< 2;
+        multiplier_b <= 30'(difference_ad) <<< 2;
       end
       if (run2_swap) begin
         run2_magnitude <= x[29:0];

@@ -594,7 +594,15 @@ module dfa_eigen (
     end
   end
 
-  assign angle_start = (a_pipe_kind[2] == READ_ANGLE) && (a_pipe_word[2] == 2'd3);
+  // the angle unit's start is a register of its own: the read pipeline advances every cycle, so
+  // stage 1 decoded a cycle ahead gives the same cycle as stage 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_start <= 1'b0;
+    end else begin
+      angle_start <= (a_pipe_kind[1] == READ_ANGLE) && (a_pipe_word[1] == 2'd3);
+    end
+  end
 
   dfa_angle u_angle (
     .clk(clk),
