@@ -1,5 +1,12 @@
 # clock tree, routing and repair settings, apart from the synthesis inputs
 export HOLD_MARGIN = 0.05
+# The test-mode hold repair of the routed stage times routed nets by placement estimates; r23 missed
+# by 0.018 ns at fast on scan_in[0] after a margin of 0.05, so the test modes take twice that.
+export HOLD_TEST_MARGIN = 0.10
+# slew and capacitance margin in percent of the repairs after global routing, for nets that the
+# router then lays longer than their estimate (r23: 5 pins up to 4% over the slew limit and 1 pin
+# 4% over the capacitance limit at sign-off, after the routed repair had found none over)
+export ELECTRICAL_MARGIN = 10
 export MACRO_CLOCK_LEAD = 0.9
 # detailed routing stops here; markers left then stand as routing misses
 export ROUTE_ITERATIONS = 20

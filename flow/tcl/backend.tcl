@@ -47,6 +47,33 @@ proc remove_buffer_chains {} {
   }
 }
 
+# The same for the chained rebuffers on the failing setup paths only, so that nets elsewhere keep
+# their routes (r23's final database: removing the 33 on its worst path took it from -0.690 to
+# -0.390 ns, runs/angle_iteration.rst)
+proc remove_path_buffer_chains {} {
+  set chained {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst_name [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {(^|/)rebuffer\d+$} $inst_name]} {
+        if {$previous ne "" && $previous ne $inst_name} {
+          lappend chained $previous $inst_name
+        }
+        set previous $inst_name
+      } elseif {[get_property $pin direction] eq "output"} {
+        set previous ""
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "rebuffer chains on failing paths: [llength $chained] buffers"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+}
+
 # the memories sample their data inputs up to a nanosecond after the clock, so their clock pins are
 # taken off the tree and later fed ahead of their own read registers by about that much
 proc detach_macro_clocks {} {

@@ -58,8 +58,12 @@ set before [instance_states]
 puts "antenna nets as routed: [check_antennas -report_file [stage_file reports/8_eco_antennas_before.rpt]]"
 repair_antennas sg13g2_antennanp -iterations 1
 
-repair_design
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap
+# chained rebuffers on the paths that still fail come out, and the paths are sized again; trial
+# r24p on r23's final database: -0.690 ns with 50 endpoints to -0.390 ns with 2 (estimated)
+remove_path_buffer_chains
+repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap -sequence "sizeup,swap"
 
 # repair_design finds the routed nets over a limit but builds its buffers on the Steiner tree of
 # their pins, which has no detour round the covariance memories, so it leaves them as they are.

@@ -14,8 +14,15 @@ estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 
 # repair on global-route parasitics, then reroute what moved
-repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -max_passes 10
+repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
+# Chains that the setup repair strings on a failing path are removed and the path sized again
+# (r23's worst routed path carried 17 rebuffers in series from this stage). Only sizing follows: a
+# buffer removal move after remove_buffers stopped OpenROAD with a segmentation fault on routed
+# databases (trials r23s and r24u, runs/angle_iteration.rst).
+repair_timing -setup -setup_margin 0 -max_passes 10
+remove_path_buffer_chains
+repair_timing -setup -setup_margin 0 -max_passes 10 -sequence "sizeup,swap"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [stage_file reports/7_grt_congestion_repair.rpt]

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] backend.tcl]
 # Hold repair in a test mode, in a session of its own, since the constraints of one mode replace
 # the other's. The tree and the repair of the other stages are built in func; in capture and shift
 # the APB registers run on clk, and the scan paths into SCD exist only in shift. Delays here are
-# placement estimates: hold paths are short, and the margin is the stages' own. Buffers go in at
+# placement estimates: hold paths are short, and the margin is HOLD_TEST_MARGIN. Buffers go in at
 # the failing inputs, on paths that in func run on pclk or cross between the clocks under an
 # 8 ns bound, so their setup is not at risk; the next stage times func again.
 set mode $::env(HOLD_MODE)
@@ -23,7 +23,7 @@ remove_fillers
 
 # gates of the test inputs are constant in func and have their fanout repaired only here
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 10
+repair_timing -hold -hold_margin $::env(HOLD_TEST_MARGIN) -max_passes 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
