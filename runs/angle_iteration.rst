@@ -182,13 +182,27 @@ r23s continued from there with a setup repair without buffering
 in its first iteration and then stopped with a segmentation fault of
 OpenROAD, so it gives no figure.
 
-Next
-----
+Trials r24u and r24p repeat the removal on the same database and
+parasitics (3 threads, no routing). In r24u the repair that follows has the
+moves unbuffer, size up, swap and clone (``-sequence``): it stopped with a
+segmentation fault in its first iteration again, and the stack names the
+buffer removal move (``UnbufferMove`` through
+``Resizer::makeBufferedNetGroute`` into
+``GlobalRouter::getPinGridPositions``). In r24p a hold repair (1 buffer)
+and then a setup repair with only size up and swap (``-sequence
+sizeup,swap``) follow the removal: no crash, 18 cells sized up, and setup
+-0.390 ns with 2 endpoints (TNS -0.66 ns) against 51 before, estimated.
 
-The subtraction and sum of ``a`` and ``d``, the diagonal sums and the angle
-accumulation are flat logic, which abc relaxes as it did the iteration. They
-can go into kept modules as the iteration did, or take their operands from
-the angle unit's inputs a cycle earlier. The setup repair's rebuffer chains
-need a limit in every repair after the tree: its move sequence without
-rebuffering in the routed stage, or chain removal on the violating paths
-followed by sizing only.
+Changes for run r24
+-------------------
+
+- RTL (0bb6222): the sum and difference of ``a`` and ``d`` are taken from
+  the angle unit's inputs in the start cycle, so that the multiplier
+  operand is a select between registers; the eigensolver's start of the
+  angle unit is a register decoded a cycle ahead (specification, RTL
+  freeze section).
+- Flow (c82be20): after the setup repair at global route and in the routed
+  repair, the chained rebuffers on the paths that still fail are removed
+  and the paths sized again (``-sequence sizeup,swap``, as in r24p).
+
+Still flat and abc-relaxed: the diagonal sums and the angle accumulation.
