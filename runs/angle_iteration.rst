@@ -206,3 +206,46 @@ Changes for run r24
   and the paths sized again (``-sequence sizeup,swap``, as in r24p).
 
 Still flat and abc-relaxed: the diagonal sums and the angle accumulation.
+
+Result in layout (run r24)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at slow, func
+     - r23
+     - r24
+   * - Placement stage, after its last repair
+     - -0.180 ns, 9 endpoints
+     - -0.313 ns, 7 endpoints
+   * - After the tree's repair
+     - -0.241 ns, 11 endpoints
+     - -0.008 ns, 2 endpoints
+   * - Global route, before and after its repair
+     - -1.155 ns; -0.272 ns, 16 endpoints
+     - -1.754 ns; -0.344 ns, 12 endpoints
+   * - Routed and extracted, before the routed repair
+     - -2.236 ns, 287 endpoints
+     - -1.489 ns, 294 endpoints
+   * - After the routed repair, changed nets estimated
+     - -0.304 ns, 3 endpoints
+     - -0.014 ns, 1 endpoint
+   * - Final database and sign-off
+     - -0.690 ns, 50 endpoints, TNS -4.87 ns
+     - -0.275 ns, 53 endpoints, TNS -6.77 ns
+
+No path from ``a_held`` or ``d_held`` into the multiplier operand, and no
+start decode into ``x``, is among r24's failing paths at sign-off. The
+worst path at global route was ``u_angle.y[31]``, the iteration's sign, and
+at placement and after the routed repair ``x[27]`` and
+``partial_upper_lower[17]``, each within 0.35 ns. At sign-off
+(``r24_worst_paths.txt``) the worst is the eigenvalue selection:
+``u_eigen.a_data[13]`` through the four compares of the insertion and
+their fanout trees of ``sg13g2_buf_1`` into ``eigenvalue_1``, ``column_1``
+and ``best_valid`` (-0.28 to -0.21 ns). The routed repair found no chained
+rebuffer on a failing path, and the global-route stage none either, so
+the chain removal was not exercised in r24. Before the routed repair the
+worst were ``u_beam.product_im_im[3][15]`` (-1.49 ns, a last
+``sg13g2_o21ai_1`` driving 0.22 pF) and ``u_result.entry`` (-1.44 ns), both
+repaired there.

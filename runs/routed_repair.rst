@@ -457,3 +457,98 @@ The routed stage of r23 (commit b8ad610), from ``logs/8_eco.log``,
      - -0.690 (50)
      - +0.047
      - flow report on ``9_final.odb``
+
+Run r24
+-------
+
+The routed stage of r24 (c82be20), from its logs (``8_eco.log``,
+``8_eco_capture.log``, ``8_eco_shift.log``, ``8_eco_route.log``) and the
+sign-off run of the same layout. Setup at slow in func, hold at fast, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+     - Changes
+   * - routed, extracted, sign-off corners
+     - -1.489 (294 endpoints)
+     - -0.217 (42)
+     - 205 pins over a slew or capacitance limit on routed nets; antenna
+       repair on the routed nets, 20 nets, 29 diodes
+   * - electrical repair, 10% margin
+     -
+     -
+     - 120 slew, 46 capacitance and 4 fanout misses; 102 buffers in 162
+       nets, 19 cells resized
+   * - setup repair, func
+     - -0.014 (1) at its end, estimated
+     -
+     - 4 buffers out, 46 in, 91 cells resized
+   * - chain removal and sizing
+     - -0.014 (1), estimated
+     -
+     - no chained rebuffer on a failing path; 32 cells sized up
+   * - routed-driver repair
+     -
+     -
+     - 21 drivers: 6 resized to 8x, 15 given an ``sg13g2_buf_8`` at the pin
+   * - hold repair, func
+     -
+     - +0.039
+     - 134 hold buffers; then 0 pins over a limit on routed or changed nets
+   * - hold in capture and shift, margin 0.10
+     -
+     - +0.100
+     - 10 hold buffers in capture, none in shift
+   * - routing of the changed nets
+     -
+     -
+     - 0 markers
+   * - antenna rounds
+     -
+     -
+     - 47 nets, 86 diodes; the round's routing ended at 1 marker after its
+       20 iterations; then no antenna net
+   * - final, extracted
+     - -0.275 (53)
+     - -0.162 (2)
+     - flow report on ``9_final.odb``; sign-off the same
+
+What the routing after the repair changed, read from the sign-off and from
+trials on r24's databases (2 threads, no change written):
+
+- Hold in func, -0.162 ns at fast, ``u_covariance.sign_i[2]`` to
+  ``parked_i[2][25]``: on ``8_eco_func.odb`` with the parasitics that the
+  repair used (the extraction before it, placement estimates for changed
+  nets) the path had +0.18 ns, with ``fanout14816`` at 0.33 ns and
+  ``_154896_`` at 0.19 ns; on the final database they take 0.13 and
+  0.06 ns. No hold check follows the routing of the changed nets.
+- Hold in capture and shift, -0.263 ns at fast and -0.156 ns at typical,
+  ``scan_in[0]`` through ``input8387`` (104 fF) and ``scan_in_gate_0`` to
+  ``u_covariance.bank_register[195]`` SCD, whose clock arrives at 1.54 ns
+  at fast through two covariance tree buffers of 0.33 and 0.36 ns. The
+  test-mode sessions time every net, the routed clock nets too, from
+  placement, and saw +0.100 ns after their repair. Choosing the input
+  delay's reference register with or without the extracted parasitics gave
+  the same miss (-0.28 and -0.26 ns in the two trials), so the reference
+  pin is not the cause.
+- Electrical at slow: ``wire11159/A`` and ``load_slew20668/A`` at 4.16 ns
+  hang on a net of 0.28 pF driven by an ``sg13g2_o21ai_1``;
+  ``fanout12764/X`` (``sg13g2_buf_1``) drives 357 fF; each was over no
+  limit by the repair's figures, and no electrical check follows the routing
+  of the changed nets. One net carries 8 antenna diodes beside its 2 loads
+  (fanout 10 in the flow's report, and another pin has 9); the sign-off
+  counts diodes as capacitance, not fanout, and passes fanout.
+- Short on TopMetal1 between ``net19879`` (``hold19880/X``) and
+  ``u_eigen.store_data[9]`` at (283.72, 398.58) um: left by the first
+  antenna round's routing, which ended at 1 marker; ``antenna_rounds`` moves
+  on when no antenna net is left, whatever the router's markers.
+
+Next: the routed stage should end in a loop of extraction, a check of hold
+in each mode, slew and capacitance, a repair, and the routing of the
+changed nets, until the extraction shows none; the test-mode sessions
+should read the extraction for the nets that the repair left; and the
+antenna rounds should route again, with the marked nets' wires removed,
+until the router reports no marker.

@@ -308,6 +308,17 @@ Instances count every placed instance, macros included.
      - 1,567,680 (sign-off ``cell_area_um2``)
      - not recorded
      - the angle unit's start values in cycles of their own and its iteration kept as a module in synthesis (RTL), gated scan chain ends, memory output buffers, the routed-driver repair, design repair in the test-mode sessions
+   * - r24
+     - ``make signoff RECORD=1`` in a clean checkout at c82be20, 8 threads
+     - final database, GDS and sign-off, all by ``make signoff``
+     - -0.313 placed, -0.008 after the tree's repair, -1.754 at global route and -0.344 after its repair, -1.489 routed and extracted, -0.014 after the routed repair (estimated), -0.275 final
+     - -1.0, -0.01, -46.56, -1.60, -128.38, -0.01, -6.77 final (53 endpoints)
+     - after the tree +0.052 slow, +0.025 fast; at global route -0.110 slow, -0.154 fast (5 endpoints); after the routed repair +0.077 slow, +0.039 fast; final +0.102 slow, -0.162 fast (2 endpoints); capture and shift -0.263 fast
+     - 0, without the overflow allowance
+     - the repair's routing 0 markers; the first antenna round's routing ended at 1 marker, a short on TopMetal1, left in the GDS
+     - 1,573,948 (sign-off ``cell_area_um2``)
+     - 98,087 placed cells (sign-off)
+     - the angle unit's a+d and a-d in the start cycle and a registered start (RTL, 0bb6222); rebuffer chains on failing paths removed and the paths sized again after global route and in the routed repair, 10% electrical margin, 0.10 ns test-mode hold margin (c82be20); scan_out port buffers (bcfaffc) laid out
 
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
@@ -368,6 +379,13 @@ database, and sign-off is the ``slack`` check.
      - -2.236, -0.304
      - -0.690
      - -0.690
+   * - r24
+     - -0.313
+     - -1.283, -0.008
+     - -1.754, -0.344
+     - -1.489, -0.014
+     - -0.275
+     - -0.275
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
@@ -383,10 +401,26 @@ stack), ``reset_recovery.rst`` (the staged core reset) and
 in red) from r14, ``r17_worst_paths.txt`` and ``r17_final.png`` (the final
 GDS, no marker left) from r17, and ``r20_worst_paths.txt`` (written by
 ``scripts/worst_paths.py`` from r20's sign-off run), ``r23_worst_paths.txt``
-from r23's sign-off run, and ``final.png`` and ``final_small.png`` (drawn by
-``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, the commands of
-``make picture``, by unit) from r23. ``memory_outputs.rst`` gives the memory
+from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, and ``final.png``
+and ``final_small.png`` (drawn by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``, the commands of ``make picture``, by unit) from
+r24. ``memory_outputs.rst`` gives the memory
 output buffers.
+
+Run r24 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout at
+c82be20, with ``build/`` empty at its start, from synthesis to the sign-off
+with ``--record`` (synthesis to the routed database 1 h 24 min, the routed
+repair, its routing and the antenna rounds 44 min, the sign-off run 46 min).
+The sign-off read SIGNOFF FAIL: 25 passed; ``routing`` and ``lvs`` failed on
+one short that the first antenna round's routing left; ``slack`` and
+``electrical`` open. The views, the macro, floorplan and clock checks, the
+scan shift on the final netlist and both four-state simulations ran by their
+make targets (results in the README). Against r23, the setup miss fell from
+-0.690 to -0.275 ns, and the angle unit's operand paths left the worst list;
+new misses came from the routing after the routed repair: func hold at fast
+(-0.162 ns), test-mode hold on ``scan_in[0]`` (-0.263 ns), two capacitance
+and five slew pins, and the short. Their causes and the next changes are in
+``routed_repair.rst`` (section Run r24) and ``angle_iteration.rst``.
 
 Run r23 is ``make signoff`` in a clean checkout at b8ad610, with ``build/``
 empty at its start and 8 threads, from synthesis to the GDS (synthesis to the

@@ -10,68 +10,67 @@ stages. It is one flat level in IHP SG13G2 at 115 MHz, with ten SRAM macros.
 Its window is rebanked onto four single-port 512x32 macros, because the memory
 release withdrew the single-port 512x64.
 
-![final layout, run r23](runs/final_small.png)
+![final layout, run r24](runs/final_small.png)
 
-Final layout of run r23 by unit, routing left out (`runs/final.png`, drawn by
+Final layout of run r24 by unit, routing left out (`runs/final.png`, drawn by
 the commands of `make picture`): memories blue, covariance orange,
 eigensolver green, beamformer violet, correlator yellow, capture and window
 light blue, result teal, control grey, clock tree black, pass-through stages
 red. Window banks along the north edge, covariance banks south-west,
 matrices A and V south-east.
 
-The block is **not signed off**. Run r23 built the layout with the RTL and
-flow of b8ad610 from a clean checkout by `make signoff` to the GDS, and its
-sign-off run (`signoff run signoff/dfa.toml --record`, started by hand once
-the GDS was written, so that one run both judged and recorded the figures)
-ends SIGNOFF FAIL: 25 checks passed, slack and electrical are open on the
-pending list, and `rtl` and `clocks` fail only because their pending rows
-had nothing left to hold (both rows are removed since). Against r20, setup
-at slow went from -1.914 to -0.690 ns (87 to 50 endpoints, TNS -65.74 to
--4.87 ns) with no path of the angle unit's CORDIC iteration left among the
-misses, the port-register skew of clk passes (0.148 ns against 0.5 at
-slow), the register comparison with the RTL passes, and the pins over the
-slew and capacitance limits fell from 39 and 42 at slow and 4 at fast to 5
-and 1 at slow. Routing, DRC (the kit's main rules), LVS, antenna, power, IR
-drop, the bench, gate-level simulation, equivalence, structure, crossings,
-mutants, coverage and the constraint checks pass. What is left: setup on
-the angle unit's multiplier operand subtraction and four other eigensolver
-paths (`runs/angle_iteration.rst`), one scan input's hold at fast in the
-test modes (-0.018 ns), five slew pins and one capacitance pin at slow, and
-a buffer at each `scan_out` port, which the flow adds since bcfaffc (not yet
-laid out).
+The block is **not signed off**. Run r24 built the layout with the RTL and
+flow of c82be20 from a clean checkout by `make signoff THREADS=8 RECORD=1`,
+from synthesis through the sign-off run with `--record`, and ends SIGNOFF
+FAIL: 25 checks passed, `routing` and `lvs` fail on one short that the
+routing of the first antenna round left on TopMetal1, and slack and
+electrical are open (rows for `routing` and `lvs` are on the pending list
+since, so the same layout now reads SIGNOFF OPEN). Against r23, setup at slow went from -0.690 to -0.275
+ns (50 to 53 endpoints, TNS -4.87 to -6.77 ns): the angle unit's operand
+paths are gone, and the worst is now the eigenvalue selection. The routed
+stage left new misses that its own figures did not show: hold at fast in
+func (-0.162 ns, 2 endpoints) and 5 slew pins (worst 4.16 ns against 2.51)
+and 2 capacitance pins at slow, on nets that the routing after its repair
+changed, with no check after that routing; and the hold of `scan_in[0]` in
+capture and shift (-0.263 ns at fast, -0.156 ns at typical), since the
+test-mode hold repair times the routed clock nets by placement estimates. The `scan_out` port buffers
+are laid out and pass. DRC (the kit's main rules), antenna, power, IR drop,
+clocks, the register comparison, the bench, gate-level simulation,
+equivalence, structure, crossings, mutants, coverage and the constraint
+checks pass (`runs/runs.rst`, `runs/routed_repair.rst`).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Placed setup at slow_1p08V_125C, 5% OCV, 0.26 ns uncertainty, ideal clocks | no worse than -0.43 ns | WNS -0.27 ns, TNS -0.68 ns, 7 endpoints (r10p); -0.796 ns at the placement stage's last repair (r20); -0.180 ns, 9 endpoints, with the angle unit's iteration kept as a module (r23) | r10p, fafb5c4; r20; r23, b8ad610 |
-| Setup after the clock tree, propagated clocks | slack >= 0 | -0.241 ns after its repair, TNS -0.78 ns, 11 endpoints (r20: -0.635 ns) | r23, b8ad610 |
-| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.036 ns in func after its repair | r23 |
-| Setup and hold at global route | slack >= 0 | setup -1.155 ns before and -0.272 ns after the stage's repair (16 endpoints; r20: -1.544 and -1.060 ns), hold +0.060 ns slow, -0.259 ns fast (16 endpoints); detailed routing is not held back on these figures | r23 |
-| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.690 ns, 50 endpoints, TNS -4.87 ns, worst the angle unit's multiplier operand subtraction with 33 rebuffers in series (r20: -1.914 ns); recovery +0.537 ns; pclk met | r23 |
-| Routed hold, fast, every mode | >= 0 | +0.047 ns in func; -0.018 ns in capture and shift on one endpoint (`scan_in[0]` through its gate to a scan flop's SCD) | r23 |
-| Removal in every mode | >= 0 | met (+0.171 ns at fast in capture and shift) | r23 |
-| Detailed routing (sign-off `routing`) | no marker | 0 router markers after the first routing, after the repair's routing and after the antenna rounds; sign-off: no marker, open or short on 97,885 nets | r23 |
-| Antenna | no violation | none: 34 nets after the repair's routing, 0 after the first antenna round | r23 |
-| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | 73.2 mW from the workload, drop 0.062% (0.75 mV) on VSS and 0.073% (0.88 mV) on VDD, fed at the assumed chip-grid crossings | r23 |
-| Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 10,679 registers, with 1,002 of 34,732 compare points on random cycles | r23 |
-| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | port registers of clk within 0.148 ns at slow (776 registers), of pclk within 0.026 ns; clock-pin slew 67.8 ps at most | r23 |
-| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | at slow 5 pins over slew (worst 2.602 ns against 2.507) and 1 over capacitance (312.5 fF against 300), none at typical or fast, fanout met in every mode (r20: 39, 42 and 4 at fast, fanout 9 in test modes); 6 `scan_out` ports without a buffer | r23 |
-| LVS | clean | clean | r23 |
-| DRC | clean | clean on the kit's main rules (590 rules); the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r23 |
-| Global-route overflow | 0 | 0 without the overflow allowance | r23 |
-| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline), pins, layers and chains, the clock check at slow, typical and fast (no register on a branch net, least memory lead 0.560 ns at slow and 0.265 ns at fast), both four-state simulations and the scan shift simulation pass; the scan shift ran on r23's final netlist with the chain tracer of 2bff71e, since the tracer of b8ad610 stops at a port that a cell drives directly | r23 |
-| Size | about 33,000 placed instances (estimate) | 74,008 logic cells, 152,304 synthesized cells with buffers and ties (sign-off) | r23 |
-| Synthesized logic cells (sign-off `size`) | at most 99,000 | 74,008 | r23 |
-| Macros | at most 10, none withdrawn | 10, none withdrawn | r23 |
-| Outline | die at most 3,832,900 um2 | die 2,762.88 x 1,387.26 um (3,832,830 um2) around a 2,743.68 x 1,372.14 um core, fixed since bfe3b5b | r23 |
-| One sweep of 120 rotations | at most 16,000 cycles | 15,000 (`FIGURE sweep_cycles`) | r23 |
-| One verification pass | at most 4,096 cycles | 4,096 (`FIGURE pass_cycles`) | r23 |
-| Bench against the model | every beat equal | 12 of 12 runs pass | r23 |
-| Coverage (sign-off `coverage`) | 90% of lines and branches | 99.87% and 99.84% | r23 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 14 of 20, each survivor with its reason (`doc/verification.rst`) | r23 |
-| Scan | 8 chains, balanced within one flop | 8 chains of 1,286 or 1,287 flops, pass-through left out, each end gated by `test_mode`, shift and capture simulated on the final netlist | r23 |
-| Memory clocks | balanced with their registers | fed 0.56 ns or more ahead of their read registers at slow and 0.265 ns or more at fast, inside the bands derived from the memories' hold | r23 |
+| Placed setup at slow_1p08V_125C, 5% OCV, 0.26 ns uncertainty, ideal clocks | no worse than -0.43 ns | WNS -0.27 ns, TNS -0.68 ns, 7 endpoints (r10p); -0.180 ns, 9 endpoints (r23); -0.313 ns, 7 endpoints, at the placement stage's last repair (r24) | r10p, fafb5c4; r23, b8ad610; r24, c82be20 |
+| Setup after the clock tree, propagated clocks | slack >= 0 | -0.008 ns after its repair, 2 endpoints, TNS -0.01 ns (r23: -0.241 ns) | r24, c82be20 |
+| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.025 ns in func after its repair | r24 |
+| Setup and hold at global route | slack >= 0 | setup -1.754 ns before and -0.344 ns after the stage's repair (12 endpoints; r23: -1.155 and -0.272 ns), hold -0.110 ns slow, -0.154 ns fast (5 endpoints); detailed routing is not held back on these figures | r24 |
+| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.275 ns, 53 endpoints, TNS -6.77 ns, worst the eigensolver's eigenvalue selection (r23: -0.690 ns); recovery +0.381 ns; pclk met | r24 |
+| Routed hold, fast, every mode | >= 0 | -0.162 ns in func (2 endpoints, covariance `sign_i[2]` to `parked_i[2][25]`); -0.263 ns in capture and shift, -0.156 ns at typical (`scan_in[0]` through its gate to a scan flop's SCD) | r24 |
+| Removal in every mode | >= 0 | met (+0.183 ns at fast in capture and shift) | r24 |
+| Detailed routing (sign-off `routing`) | no marker | fails: 1 short on TopMetal1 (`net19879` with `u_eigen.store_data[9]`), left by the first antenna round's routing at 1 marker; first routing and the repair's routing ended at 0 markers | r24 |
+| Antenna | no violation | none: 20 nets as first routed, 47 after the repair's routing, 0 after the first antenna round | r24 |
+| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | 73.1 mW from the workload, drop 0.083% (1.0 mV) on VSS and 0.073% (0.88 mV) on VDD, fed at the assumed chip-grid crossings | r24 |
+| Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 9,719 registers, with 1,002 of 34,810 compare points on random cycles | r24 |
+| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | port registers of clk within 0.131 ns at slow (776 registers), of pclk within 0.024 ns; clock-pin slew 62.9 ps at most | r24 |
+| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | at slow 5 pins over slew (worst 4.164 ns against 2.507) and 2 over capacitance (356.7 fF against 300), 1 over capacitance at typical, none at fast, fanout met in every mode; every port buffered (r23: 5 slew, 1 capacitance, 6 `scan_out` ports without a buffer) | r24 |
+| LVS | clean | fails on the same short as routing; every other item passes | r24 |
+| DRC | clean | clean on the kit's main rules (590 rules); the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r24 |
+| Global-route overflow | 0 | 0 without the overflow allowance | r24 |
+| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline), pins, layers and chains, the clock check at slow, typical and fast (no register on a branch net, least memory lead 0.528 ns at slow and 0.245 ns at fast), both four-state simulations and the scan shift simulation on the final netlist pass; `make signoff` ends 7 passed, 1 failed, the failed step being the sign-off run | r24 |
+| Size | about 33,000 placed instances (estimate) | 74,044 logic cells, 152,402 synthesized cells with buffers and ties, 98,087 placed cells (sign-off) | r24 |
+| Synthesized logic cells (sign-off `size`) | at most 99,000 | 74,044 | r24 |
+| Macros | at most 10, none withdrawn | 10, none withdrawn | r24 |
+| Outline | die at most 3,832,900 um2 | die 2,762.88 x 1,387.26 um (3,832,830 um2) around a 2,743.68 x 1,372.14 um core, fixed since bfe3b5b | r24 |
+| One sweep of 120 rotations | at most 16,000 cycles | 15,000 (`FIGURE sweep_cycles`) | r24 |
+| One verification pass | at most 4,096 cycles | 4,096 (`FIGURE pass_cycles`) | r24 |
+| Bench against the model | every beat equal | 12 of 12 runs pass | r24 |
+| Coverage (sign-off `coverage`) | 90% of lines and branches | 99.87% and 99.84% | r24 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 14 of 20, each survivor with its reason (`doc/verification.rst`) | r24 |
+| Scan | 8 chains, balanced within one flop | 8 chains of 1,289 or 1,290 flops, pass-through left out, each end gated by `test_mode`, each `scan_out` buffered, shift and capture simulated on the final netlist | r24 |
+| Memory clocks | balanced with their registers | fed 0.528 ns or more ahead of their read registers at slow and 0.245 ns or more at fast, inside the bands derived from the memories' hold | r24 |
 | Test clock | APB registers with the core in capture and shift | 2.50 ns mean (2.35 to 2.65 ns) against the core's 2.60 ns in capture, placement parasitics | r11 tree, d17ae1a |
 
 Every open item stands in `signoff/pending` with its figure.
@@ -96,30 +95,34 @@ failing test. Synthesized, the frozen RTL has 73,657 logic cells (1,109,558
 um2 without abc's buffers and ties) and 822,000 um2 of macros, and places as
 87,833 instances (run r10p). Since 5a8a4d8 synthesis keeps every register
 under its RTL name and code, which gives 73,864 logic cells (1,114,936 um2)
-and 10,534 flip-flops from the same RTL (CI dry run). Four changes after
+and 10,534 flip-flops from the same RTL (CI dry run). Five changes after
 the freeze, each with its reason in the specification's RTL freeze table,
-followed from r17 and r20: the staged core reset release with the datapath
-registers that need no reset, the covariance pair registers, the load shift
-over two cycles, and the angle unit's run start values in cycles of their
-own with its iteration kept as a module in synthesis. The first two were
+followed from r17, r20 and r23: the staged core reset release with the
+datapath registers that need no reset, the covariance pair registers, the
+load shift over two cycles, the angle unit's run start values in cycles of
+their own with its iteration kept as a module in synthesis, and the angle
+unit's a+d and a-d taken in its start cycle with a registered start. The first two were
 reviewed as rows C1 to C6 of `doc/design_review.rst`. Synthesis maps arrays
 without a reset to registers of their RTL words (a3a4bd4), which the
 register comparison needs.
 
-Open, each with its figure in `signoff/pending` from the sign-off of r23:
-routed setup at slow (-0.690 ns, 50 endpoints), in the eigensolver: the
-angle unit's subtraction for its first multiplier operand, which abc maps
-as a chain in the flat core and the setup repair then strings 33 rebuffers
-behind, and four other paths (`runs/angle_iteration.rst`); the hold of
-`scan_in[0]` at fast in capture and shift (-0.018 ns); five pins over the
-slew limit and one over capacitance at slow; and the `scan_out` ports'
-buffers, which the placement stage adds since bcfaffc, not yet laid out.
+Open, each with its figure in `signoff/pending` from the sign-off of r24:
+routed setup at slow (-0.275 ns, 53 endpoints), worst the eigensolver's
+eigenvalue selection through the compares of its insertion and their
+fanout trees of `sg13g2_buf_1` (`runs/angle_iteration.rst`); hold at fast in
+func (-0.162 ns, 2 endpoints) and of `scan_in[0]` in capture and shift
+(-0.263 ns); five pins over the slew limit and two over capacitance at
+slow; and one short left by the antenna round's routing, which fails
+`routing` and `lvs`. The causes lie in the routed stage
+(`runs/routed_repair.rst`, section Run r24): no hold, slew or capacitance
+check follows the routing of the nets that its repair changed, the
+test-mode hold repair times routed clock nets by placement estimates, and
+the antenna rounds move on while the router still reports a marker.
 Detailed routing starts whatever the timing at global route, which the
 closure plan wants at 0 or better in every mode and corner first; this is
-not built into the flow. The records of this round are
-`runs/angle_iteration.rst` (the synthesis cause and the RTL change),
-`runs/routed_repair.rst` (the routed-driver repair and r23's routed stage),
-`runs/memory_outputs.rst`, `runs/clock_tree.rst` and `runs/runs.rst`.
+not built into the flow. The records of this round are `runs/runs.rst`,
+`runs/angle_iteration.rst` (the angle unit's operand change and r24's
+setup by stage) and `runs/routed_repair.rst` (r24's routed stage).
 
 The planned size is corrected in the specification
 (`doc/specification.rst`, section Correlator lags and size): the block is
@@ -146,11 +149,12 @@ start, it runs the sign-off groups lock, design, bench, coverage and mutants
 on the RTL and the four-state simulation of the RTL, since synthesis keeps
 one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
-`N passed, N failed`. A CI dry run at 2bff71e took 26 minutes at 4 threads
-and passed 8 of 8 steps. CI stops at placement, since the layout to GDS takes
-over two hours at 8 threads (r23: synthesis to the routed database in 1 h
-23 min, the routed repair, its routing and the antenna rounds 52 minutes, the
-final stage and GDS 4 minutes) and the sign-off run 45 minutes more.
+`N passed, N failed`. A CI dry run at 1d47b72 (the RTL and flow of r24) took
+25 minutes at 4 threads and passed 8 of 8 steps. CI stops at
+placement, since the layout to GDS takes over two hours at 8 threads (r24:
+synthesis to the routed database in 1 h 24 min, the routed repair, its
+routing and the antenna rounds 44 minutes, the final stage and GDS 3
+minutes) and the sign-off run 46 minutes more.
 
 ## Make targets
 
