@@ -101,9 +101,11 @@ eco: $(DFA_BUILD)/8_eco.odb
 $(DFA_BUILD)/8_eco_shift.odb: $(DFA_BUILD)/8_route.odb $(call content,flow/backend.mk flow/tcl/eco.tcl flow/tcl/hold_test.tcl \
   flow/tcl/backend.tcl $(SDC_FILE) $(TEST_SDC))
 	$(STAGE) flow/tcl/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
-	export HOLD_MODE=capture HOLD_IN=$(DFA_BUILD)/8_eco_func.odb HOLD_OUT=$(DFA_BUILD)/8_eco_capture.odb && \
+	export HOLD_MODE=capture HOLD_IN=$(DFA_BUILD)/8_eco_func.odb HOLD_OUT=$(DFA_BUILD)/8_eco_capture.odb \
+	  HOLD_SPEF=$(DFA_BUILD)/8_eco_before.spef && \
 	  $(HOLD_TEST) 2>&1 | tee $(LOGS)/8_eco_capture.log
-	export HOLD_MODE=shift HOLD_IN=$(DFA_BUILD)/8_eco_capture.odb HOLD_OUT=$@ && \
+	export HOLD_MODE=shift HOLD_IN=$(DFA_BUILD)/8_eco_capture.odb HOLD_OUT=$@ \
+	  HOLD_SPEF=$(DFA_BUILD)/8_eco_before.spef && \
 	  $(HOLD_TEST) 2>&1 | tee $(LOGS)/8_eco_shift.log
 
 # fill and detailed routing after the repair

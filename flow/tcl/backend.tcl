@@ -739,17 +739,72 @@ proc unroute_all_nets {} {
 # diodes on the nets that break an antenna rule as routed, and the router again on those nets,
 # until none is left or the rounds are spent
 proc antenna_rounds {stage rounds} {
+  set report ""
   for {set round 1} {$round <= $rounds} {incr round} {
     set count [check_antennas -report_file [stage_file reports/${stage}_antennas_$round.rpt]]
     puts "antenna round $round: $count nets"
     if {$count == 0} {
-      return
+      break
     }
     repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route -output_drc [stage_file reports/${stage}_antennas_drc_$round.rpt] \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+    set report [stage_file reports/${stage}_antennas_drc_$round.rpt]
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
-  puts "antenna nets after $rounds rounds: [check_antennas -report_file [stage_file reports/${stage}_antennas.rpt]]"
+  if {$round > $rounds} {
+    puts "antenna nets after $rounds rounds: [check_antennas -report_file [stage_file reports/${stage}_antennas.rpt]]"
+  }
+  if {$report ne ""} {
+    clear_route_markers $stage $report 3
+  }
+}
+
+# nets that a detailed-route report names at a marker
+proc marker_nets {report} {
+  if {![file exists $report]} {
+    error "no detailed-route report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+# r24: the first antenna round's routing ended at 1 marker, a short that stayed in the GDS. While
+# the router's last report names nets at a marker, their wires are taken out and routed again.
+proc clear_route_markers {stage report rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names [marker_nets $report]
+    if {[llength $names] == 0} {
+      puts "route markers: none"
+      return
+    }
+    set cleared 0
+    foreach name $names {
+      # the report writes bus bits escaped, as the database names them; try the plain form too
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "route markers round $round: nets [join $names {, }], wires taken out $cleared"
+    set report [stage_file reports/${stage}_markers_$round.rpt]
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  }
+  set names [marker_nets $report]
+  if {[llength $names] > 0} {
+    puts "route markers left after $rounds rounds on nets: [join $names {, }]"
+  } else {
+    puts "route markers: none"
+  }
 }
 
 # nets with pins in both covariance channels, whose shortest route crosses banks 1 and 2, with

@@ -15,7 +15,16 @@ read_sdc [file join $::env(DFA_ROOT) flow sdc dfa_$mode.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::dont_use_cells
-estimate_parasitics -placement
+# On the routed database the nets that the routed repair left, the clock tree's among them, keep
+# the extraction that the repair read; only changed nets are estimated. r24's test-mode sessions
+# timed every net from placement and passed scan_in[0] at +0.100 ns, which the sign-off read at
+# -0.263 ns at fast through the covariance clock tree's routed branches.
+if {[info exists ::env(HOLD_SPEF)]} {
+  read_corner_spefs $::env(HOLD_SPEF) {slow fast}
+  est::set_parasitics_src placement
+} else {
+  estimate_parasitics -placement
+}
 report_stage_timing "$mode, before hold repair"
 
 set before [instance_states]
@@ -26,7 +35,9 @@ repair_design
 repair_timing -hold -hold_margin $::env(HOLD_TEST_MARGIN) -max_passes 10
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+if {![info exists ::env(HOLD_SPEF)]} {
+  estimate_parasitics -placement
+}
 report_stage_timing "$mode, after hold repair"
 unroute_changed_nets $before
 
