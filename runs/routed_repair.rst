@@ -552,3 +552,34 @@ changed nets, until the extraction shows none; the test-mode sessions
 should read the extraction for the nets that the repair left; and the
 antenna rounds should route again, with the marked nets' wires removed,
 until the router reports no marker.
+
+Trial r24e
+----------
+
+The routed stage of e4d8af0 (the test-mode sessions on the routed repair's
+extraction, and marked nets routed again after the antenna rounds), run by
+its scripts on a copy of r24's ``8_route.odb`` with 8 threads, to the final
+database; judged by the flow's report and by OpenSTA sessions on the final
+database with its extraction at fast (capture and shift SDC) and slow and
+fast (func), not by a sign-off run.
+
+- The func repair repeated r24's exactly (same figures, -0.014 ns estimated,
+  134 hold buffers), as the thread count and inputs were the same.
+- Capture, on the extraction: hold at fast -0.270 ns before its repair
+  (``scan_in[0]`` to ``bank_register[195]`` SCD, which r24's session had seen
+  at +0.026 ns), 156 hold buffers, -0.020 ns left on one endpoint
+  (``operand_column[1][15]`` SCD, RSZ-0064); shift then +0.032 ns before and
+  +0.100 ns after its repair.
+- Routing: the repair's routing ended at 0 markers; antenna rounds 72 nets,
+  then 1, then none, each round's routing at 0 markers, so the marker
+  clearing found nothing to do and was not exercised.
+- Final: setup -0.244 ns at slow (48 endpoints, TNS -4.48 ns); hold at fast
+  -0.161 ns in func, capture and shift alike, on the same covariance paths
+  as r24 (``parked_i[2][25]`` and ``[26]``, a memory ``A_DIN[14]`` at
+  -0.02 ns); no ``scan_in`` path among the failing; at slow 1 pin over the
+  slew limit (a memory ``A_DIN`` at the limit) and 3 over capacitance
+  (worst ``fanout12764/X`` 330 fF).
+
+So reading the extraction in the test-mode sessions removes the ``scan_in``
+miss, and the func hold and electrical misses need the check after the
+routing of the changed nets (above, Next).
