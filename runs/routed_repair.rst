@@ -566,8 +566,9 @@ fast (func), not by a sign-off run.
 - The func repair repeated r24's exactly (same figures, -0.014 ns estimated,
   134 hold buffers), as the thread count and inputs were the same.
 - Capture, on the extraction: hold at fast -0.270 ns before its repair
-  (``scan_in[0]`` to ``bank_register[195]`` SCD, which r24's session had seen
-  at +0.026 ns), 156 hold buffers, -0.020 ns left on one endpoint
+  (``scan_in[0]`` to ``bank_register[195]`` SCD; r24's session, on
+  placement estimates, had read no endpoint below +0.026 ns), 156 hold
+  buffers, -0.020 ns left on one endpoint
   (``operand_column[1][15]`` SCD, RSZ-0064); shift then +0.032 ns before and
   +0.100 ns after its repair.
 - Routing: the repair's routing ended at 0 markers; antenna rounds 72 nets,

@@ -120,7 +120,12 @@ test-mode hold repair times routed clock nets by placement estimates, and
 the antenna rounds move on while the router still reports a marker.
 Detailed routing starts whatever the timing at global route, which the
 closure plan wants at 0 or better in every mode and corner first; this is
-not built into the flow. The records of this round are `runs/runs.rst`,
+not built into the flow. Since r24, e4d8af0 lets the routed test-mode
+sessions read the routed repair's extraction and routes the nets at a
+router marker again after the antenna rounds; trial r24e ran that routed
+stage on r24's routed database (not a clean `make signoff`, no sign-off run):
+no `scan_in` path fails there, setup reads -0.244 ns and func hold -0.161
+ns (`runs/routed_repair.rst`, section Trial r24e). The records of this round are `runs/runs.rst`,
 `runs/angle_iteration.rst` (the angle unit's operand change and r24's
 setup by stage) and `runs/routed_repair.rst` (r24's routed stage).
 
