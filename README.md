@@ -24,17 +24,18 @@ flow of c82be20 from a clean checkout by `make signoff THREADS=8 RECORD=1`,
 from synthesis through the sign-off run with `--record`, and ends SIGNOFF
 FAIL: 25 checks passed, `routing` and `lvs` fail on one short that the
 routing of the first antenna round left on TopMetal1, and slack and
-electrical are open (rows for `routing` and `lvs` are on the pending list
-since, so the same layout now reads SIGNOFF OPEN). Against r23, setup at slow went from -0.690 to -0.275
-ns (50 to 53 endpoints, TNS -4.87 to -6.77 ns): the angle unit's operand
+electrical are open. Rows for `routing` and `lvs` are on the pending list
+since, so that by the command's rule (all that fails is pending) the same
+layout would read SIGNOFF OPEN; that was not run. Against r23, setup at
+slow went from -0.690 to -0.275 ns (50 to 53 endpoints, TNS -4.87 to -6.77 ns): the angle unit's operand
 paths are gone, and the worst is now the eigenvalue selection. The routed
 stage left new misses that its own figures did not show: hold at fast in
 func (-0.162 ns, 2 endpoints) and 5 slew pins (worst 4.16 ns against 2.51)
 and 2 capacitance pins at slow, on nets that the routing after its repair
 changed, with no check after that routing; and the hold of `scan_in[0]` in
 capture and shift (-0.263 ns at fast, -0.156 ns at typical), since the
-test-mode hold repair times the routed clock nets by placement estimates. The `scan_out` port buffers
-are laid out and pass. DRC (the kit's main rules), antenna, power, IR drop,
+test-mode hold repair timed the routed clock nets by placement estimates.
+The `scan_out` port buffers are laid out and pass. DRC (the kit's main rules), antenna, power, IR drop,
 clocks, the register comparison, the bench, gate-level simulation,
 equivalence, structure, crossings, mutants, coverage and the constraint
 checks pass (`runs/runs.rst`, `runs/routed_repair.rst`).
@@ -113,11 +114,11 @@ fanout trees of `sg13g2_buf_1` (`runs/angle_iteration.rst`); hold at fast in
 func (-0.162 ns, 2 endpoints) and of `scan_in[0]` in capture and shift
 (-0.263 ns); five pins over the slew limit and two over capacitance at
 slow; and one short left by the antenna round's routing, which fails
-`routing` and `lvs`. The causes lie in the routed stage
+`routing` and `lvs`. The causes lay in r24's routed stage
 (`runs/routed_repair.rst`, section Run r24): no hold, slew or capacitance
 check follows the routing of the nets that its repair changed, the
-test-mode hold repair times routed clock nets by placement estimates, and
-the antenna rounds move on while the router still reports a marker.
+test-mode hold repair timed routed clock nets by placement estimates, and
+the antenna rounds moved on while the router still reported a marker.
 Detailed routing starts whatever the timing at global route, which the
 closure plan wants at 0 or better in every mode and corner first; this is
 not built into the flow. Since r24, e4d8af0 lets the routed test-mode
@@ -125,7 +126,8 @@ sessions read the routed repair's extraction and routes the nets at a
 router marker again after the antenna rounds; trial r24e ran that routed
 stage on r24's routed database (not a clean `make signoff`, no sign-off run):
 no `scan_in` path fails there, setup reads -0.244 ns and func hold -0.161
-ns (`runs/routed_repair.rst`, section Trial r24e). The records of this round are `runs/runs.rst`,
+ns (`runs/routed_repair.rst`, section Trial r24e). The records of this
+round are `runs/runs.rst`,
 `runs/angle_iteration.rst` (the angle unit's operand change and r24's
 setup by stage) and `runs/routed_repair.rst` (r24's routed stage).
 
