@@ -25,8 +25,9 @@ from synthesis through the sign-off run with `--record`, and ends SIGNOFF
 FAIL: 25 checks passed, `routing` and `lvs` fail on one short that the
 routing of the first antenna round left on TopMetal1, and slack and
 electrical are open. Rows for `routing` and `lvs` are on the pending list
-since, so that by the command's rule (all that fails is pending) the same
-layout would read SIGNOFF OPEN; that was not run. Against r23, setup at
+since; a sign-off run of slack, electrical, routing and lvs alone
+(`--only`) on r24's layout with those rows reads each of the four as OPEN,
+and the other 25 checks passed in r24's full run. Against r23, setup at
 slow went from -0.690 to -0.275 ns (50 to 53 endpoints, TNS -4.87 to -6.77 ns): the angle unit's operand
 paths are gone, and the worst is now the eigenvalue selection. The routed
 stage left new misses that its own figures did not show: hold at fast in
