@@ -7,6 +7,9 @@ export HOLD_TEST_MARGIN = 0.10
 # router then lays longer than their estimate (r23: 5 pins up to 4% over the slew limit and 1 pin
 # 4% over the capacitance limit at sign-off, after the routed repair had found none over)
 export ELECTRICAL_MARGIN = 10
+# setup margin of the routed repair's rounds: r24's sign-off read setup 0.031 ns worse than the
+# flow's extraction of the same layout (-0.275 against -0.244 ns)
+export ECO_SETUP_MARGIN = 0.04
 export MACRO_CLOCK_LEAD = 0.9
 # detailed routing stops here; markers left then stand as routing misses
 export ROUTE_ITERATIONS = 20

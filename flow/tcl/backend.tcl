@@ -623,6 +623,45 @@ proc instance_states {} {
   return $states
 }
 
+# Legalization with every cell that the repair left as it was locked in place, so that only new
+# and resized cells move. r24's routed repair let detailed_placement shift unchanged neighbours:
+# fanout14816 moved 0.48 um, its net lost a routed wire of 0.227 pF, was routed again at 0.052 pF,
+# and its hold path to u_covariance.parked_i[2][25] lost 0.34 ns at fast.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "legalization: [llength $locked] unchanged cells locked"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Placement estimates for the signal nets that have no routed wire. A SPEF read after a repair
+# still carries the routed parasitics of nets that the repair changed and unrouted; the timer
+# would use them until the net is edited again.
+proc estimate_unwired_nets {} {
+  est::set_parasitics_src placement
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    est::estimate_parasitic_net [sta::db_net_to_sta $net]
+    incr count
+  }
+  puts "nets without a wire estimated from placement: $count"
+}
+
 proc unroute_changed_nets {before} {
   set nets [dict create]
   set cells 0

@@ -4,9 +4,14 @@ source [file join [file dirname [info script]] backend.tcl]
 # Timing and electrical repair on the routed database, against the parasitics that the router's
 # wires give. Nets that the repair leaves alone keep their extracted parasitics and their wires;
 # new and changed nets are estimated from their placement until the next stage routes them.
+# A round reads ECO_IN and writes files named after ECO_TAG. The first round reads the routed
+# database; the second reads the first round's routed result, so that what the routing of changed
+# nets made of their timing and loads is extracted and mended (r24: -0.014 ns setup and +0.039 ns
+# hold as estimated after the repair, -0.244 and -0.161 ns once the changed nets were routed).
+set tag $::env(ECO_TAG)
 set ::clock_tree_built 1
 # typical as well, since the memories' slew limit on their data inputs is tightest there
-load_stage [stage_file 8_route.odb] {slow typ fast}
+load_stage [stage_file $::env(ECO_IN)] {slow typ fast}
 set_propagated_clock [all_clocks]
 set_dont_use $::dont_use_cells
 set_thread_count $::env(THREADS)
@@ -45,9 +50,9 @@ puts "routed wires set aside: [dict size $routed_wires]"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [stage_file 8_eco_before.spef]
-write_corner_spefs [stage_file 8_eco_before.spef]
-read_corner_spefs [stage_file 8_eco_before.spef] {slow typ fast}
+write_spef [stage_file ${tag}_before.spef]
+write_corner_spefs [stage_file ${tag}_before.spef]
+read_corner_spefs [stage_file ${tag}_before.spef] {slow typ fast}
 report_stage_timing "routed, extracted, before repair"
 report_routed_electrical "routed, extracted, before repair"
 est::set_parasitics_src placement
@@ -55,15 +60,15 @@ est::set_parasitics_src placement
 set before [instance_states]
 
 # diodes on the nets that break an antenna rule as routed
-puts "antenna nets as routed: [check_antennas -report_file [stage_file reports/8_eco_antennas_before.rpt]]"
+puts "antenna nets as routed: [check_antennas -report_file [stage_file reports/${tag}_antennas_before.rpt]]"
 repair_antennas sg13g2_antennanp -iterations 1
 
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
-repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 -skip_pin_swap
 # chained rebuffers on the paths that still fail come out, and the paths are sized again; trial
 # r24p on r23's final database: -0.690 ns with 50 endpoints to -0.390 ns with 2 (estimated)
 remove_path_buffer_chains
-repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap -sequence "sizeup,swap"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 10 -skip_pin_swap -sequence "sizeup,swap"
 
 # repair_design finds the routed nets over a limit but builds its buffers on the Steiner tree of
 # their pins, which has no detour round the covariance memories, so it leaves them as they are.
@@ -71,11 +76,12 @@ repair_timing -setup -setup_margin 0 -max_passes 10 -skip_pin_swap -sequence "si
 # such a buffer out again, and before the hold repair, since a stronger driver shortens hold paths.
 repair_routed_drivers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_passes 10
-detailed_placement
+legalize_changed $before
 check_placement -verbose
-report_stage_timing "routed, after repair, changed nets estimated"
 
 unroute_changed_nets $before
+estimate_unwired_nets
+report_stage_timing "routed, after repair, changed nets estimated"
 report_routed_electrical "after repair"
 
 # A net keeps its routed wire only if its pins are those it had when routed, since buffer
@@ -98,4 +104,4 @@ dict for {name entry} $routed_wires {
 }
 puts "routed wires kept: $restored"
 
-write_db [stage_file 8_eco_func.odb]
+write_db [stage_file ${tag}_func.odb]

@@ -21,7 +21,7 @@ set_dont_use $::dont_use_cells
 # -0.263 ns at fast through the covariance clock tree's routed branches.
 if {[info exists ::env(HOLD_SPEF)]} {
   read_corner_spefs $::env(HOLD_SPEF) {slow fast}
-  est::set_parasitics_src placement
+  estimate_unwired_nets
 } else {
   estimate_parasitics -placement
 }
@@ -33,12 +33,18 @@ remove_fillers
 # gates of the test inputs are constant in func and have their fanout repaired only here
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_TEST_MARGIN) -max_passes 10
-detailed_placement
-check_placement -verbose
-if {![info exists ::env(HOLD_SPEF)]} {
+if {[info exists ::env(HOLD_SPEF)]} {
+  # on the routed database only new and resized cells move, so that other nets keep their wires
+  legalize_changed $before
+  check_placement -verbose
+  unroute_changed_nets $before
+  estimate_unwired_nets
+} else {
+  detailed_placement
+  check_placement -verbose
   estimate_parasitics -placement
+  unroute_changed_nets $before
 }
 report_stage_timing "$mode, after hold repair"
-unroute_changed_nets $before
 
 write_db $::env(HOLD_OUT)
