@@ -648,7 +648,9 @@ proc legalize_changed {before} {
 
 # Placement estimates for the signal nets that have no routed wire. A SPEF read after a repair
 # still carries the routed parasitics of nets that the repair changed and unrouted; the timer
-# would use them until the net is edited again.
+# would use them until the net is edited again. The session must have run estimate_parasitics
+# once before the SPEF was read: the single-net estimate crashes in
+# computeAverageCutResistance otherwise.
 proc estimate_unwired_nets {} {
   est::set_parasitics_src placement
   set count 0
@@ -656,7 +658,11 @@ proc estimate_unwired_nets {} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
       continue
     }
-    est::estimate_parasitic_net [sta::db_net_to_sta $net]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "estimate_unwired_nets: the timer has no net [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
     incr count
   }
   puts "nets without a wire estimated from placement: $count"

@@ -52,6 +52,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_file ${tag}_before.spef]
 write_corner_spefs [stage_file ${tag}_before.spef]
+# estimated first, so that nets left without a wire later get placement estimates
+estimate_parasitics -placement
 read_corner_spefs [stage_file ${tag}_before.spef] {slow typ fast}
 report_stage_timing "routed, extracted, before repair"
 report_routed_electrical "routed, extracted, before repair"

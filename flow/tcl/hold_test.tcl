@@ -20,6 +20,7 @@ set_dont_use $::dont_use_cells
 # timed every net from placement and passed scan_in[0] at +0.100 ns, which the sign-off read at
 # -0.263 ns at fast through the covariance clock tree's routed branches.
 if {[info exists ::env(HOLD_SPEF)]} {
+  estimate_parasitics -placement
   read_corner_spefs $::env(HOLD_SPEF) {slow fast}
   estimate_unwired_nets
 } else {
