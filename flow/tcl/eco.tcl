@@ -52,8 +52,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_file ${tag}_before.spef]
 write_corner_spefs [stage_file ${tag}_before.spef]
-# estimated first, so that nets left without a wire later get placement estimates
-estimate_parasitics -placement
 read_corner_spefs [stage_file ${tag}_before.spef] {slow typ fast}
 report_stage_timing "routed, extracted, before repair"
 report_routed_electrical "routed, extracted, before repair"
@@ -82,7 +80,6 @@ legalize_changed $before
 check_placement -verbose
 
 unroute_changed_nets $before
-estimate_unwired_nets
 report_stage_timing "routed, after repair, changed nets estimated"
 report_routed_electrical "after repair"
 
