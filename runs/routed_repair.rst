@@ -584,3 +584,61 @@ fast (func), not by a sign-off run.
 So reading the extraction in the test-mode sessions removes the ``scan_in``
 miss, and the func hold and electrical misses need the check after the
 routing of the changed nets (above, Next).
+
+Cause of r24's func hold miss, and the routed stage since a13d70f
+------------------------------------------------------------------
+
+OpenSTA sessions on trial r24e's databases (``8_eco_shift.odb`` with the
+extraction before the repair, and ``9_final.odb`` with its own), path
+``u_covariance.sign_i[2]`` to ``parked_i[2][25]`` at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``fanout14816/X`` net ``net14815``
+     - ``fanout14816`` delay
+     - arrival at D
+   * - r24's ``8_route.odb``, routed, extracted
+     - 0.227 pF (0.21 pF of wire)
+     - 0.327 ns
+     - 1.804 ns
+   * - the same net estimated from placement
+     - 0.06 pF
+     -
+     -
+   * - after the repair's routing, extracted
+     - 0.052 pF
+     - 0.133 ns
+     - 1.449 ns
+
+``fanout14816`` is no cell that the repair changed: its pins and master are
+those of ``8_route.odb``. The repair's ``detailed_placement`` moved it by
+0.48 um to make room for new cells, so its net lost its wire, a detour of
+0.21 pF, and was routed again short; the hold path lost 0.355 ns. The
+repair's own timing did not see that, and nothing timed the layout after
+that routing.
+
+Changes (c9dfa2e, 4112a47, a13d70f):
+
+- ``legalize_changed``: the routed repair and the routed test-mode sessions
+  lock every cell that they left as it was before ``detailed_placement``, so
+  that only new and resized cells move and other nets keep their wires.
+- ``estimate_unwired_nets``: the test-mode sessions read the extraction that
+  the func repair read, and then estimate from placement every signal net
+  without a wire, since the SPEF still carries the routed parasitics of nets
+  that the func repair changed. The single-net estimate crashes
+  (``computeAverageCutResistance``) unless the session has run
+  ``estimate_parasitics -placement`` once before reading the SPEF; in the
+  func repair session that order made ``repair_design`` stop with EST-0104
+  once the antenna diodes had gone in, so that session keeps its order.
+  Tried on trial r24e's ``8_eco_func.odb`` in capture: 2,426 nets estimated,
+  hold at fast -0.270 ns before and -0.020 ns after the repair (1 endpoint,
+  RSZ-0064), as in r24e.
+- A second round: ``8_eco2`` reads the first round's routed result
+  ``8_eco.odb``, extracts it, repairs func (setup, slew, capacitance, hold),
+  holds in capture and shift, and routes what it changed, with antenna
+  rounds; the final stage reads ``8_eco2.odb``.
+- The routed repair's setup margin is 0.04 ns (``ECO_SETUP_MARGIN``), since
+  r24's sign-off read setup 0.031 ns worse than the flow's extraction of the
+  same layout.
