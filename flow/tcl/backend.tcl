@@ -820,14 +820,31 @@ proc marker_nets {report} {
 
 # r24: the first antenna round's routing ended at 1 marker, a short that stayed in the GDS. While
 # the router's last report names nets at a marker, their wires are taken out and routed again.
+# A round that leaves every net of the round before at a marker ends the clearing: r25's first
+# routed round cleared the same 8 nets three times, each at about 15 minutes, and they came back
+# each time (shorts over covariance bank 3 on TopMetal1).
 proc clear_route_markers {stage report rounds} {
   set block [ord::get_db_block]
+  set previous {}
   for {set round 1} {$round <= $rounds} {incr round} {
     set names [marker_nets $report]
     if {[llength $names] == 0} {
       puts "route markers: none"
       return
     }
+    if {[llength $previous] > 0} {
+      set kept 1
+      foreach name $previous {
+        if {$name ni $names} {
+          set kept 0
+        }
+      }
+      if {$kept} {
+        puts "route markers: round [expr {$round - 1}] cleared no net, clearing stops"
+        break
+      }
+    }
+    set previous $names
     set cleared 0
     foreach name $names {
       # the report writes bus bits escaped, as the database names them; try the plain form too
@@ -846,7 +863,7 @@ proc clear_route_markers {stage report rounds} {
   }
   set names [marker_nets $report]
   if {[llength $names] > 0} {
-    puts "route markers left after $rounds rounds on nets: [join $names {, }]"
+    puts "route markers left on nets: [join $names {, }]"
   } else {
     puts "route markers: none"
   }
