@@ -642,3 +642,92 @@ Changes (c9dfa2e, 4112a47, a13d70f):
 - The routed repair's setup margin is 0.04 ns (``ECO_SETUP_MARGIN``), since
   r24's sign-off read setup 0.031 ns worse than the flow's extraction of the
   same layout.
+
+Run r25, first routed round
+---------------------------
+
+``make signoff THREADS=8 RECORD=1`` in a clean checkout started at c9dfa2e;
+a13d70f was pulled into the checkout while synthesis ran (the routed
+stage's fixes of 4112a47 and a13d70f; the placement and tree stages read
+c9dfa2e's ``backend.tcl``, whose difference, ``estimate_unwired_nets``, is
+not called there), and 8c7478f (marker clearing stops without progress)
+before the second round's routing. Synthesis to the routed database gave
+the figures of r24 to the digit (global route -1.754 and -0.344 ns,
+identical logs), so the first round starts from r24's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup, slow, ns (endpoints)
+     - hold, fast, ns
+     - what it did
+   * - routed, extracted
+     - -1.489 (294)
+     - -0.217
+     - as r24
+   * - func repair, changed nets estimated
+     - -0.014 (1)
+     - +0.039
+     - 29 diodes, 102 buffers and 19 resized for slew and capacitance,
+       47 buffers in and 5 out and 134 cells sized for setup, 134 hold
+       buffers; 97,124 unchanged cells locked, 483 cells legalized (largest
+       move 174.8 um), 702 nets unrouted, 97,071 routed wires kept
+   * - capture, on the extraction with unwired nets estimated
+     -
+     - -0.270 before, -0.020 after (1 endpoint, RSZ-0064)
+     - 183 hold buffers, largest move 175.7 um
+   * - shift
+     -
+     - -0.021 before, +0.100 after
+     - 2 hold buffers
+   * - routing of the changed nets
+     -
+     -
+     - 0 markers
+   * - antenna rounds
+     -
+     -
+     - 40 nets, then 2, then 0; the two rounds' routings ended at 7 and
+       10 markers
+   * - marker clearing, 3 rounds
+     -
+     -
+     - 8 to 10 nets' wires taken out each round; 15, 33, 42 markers
+   * - second round's input ``8_eco.odb``, extracted
+     - -0.327 (48), TNS -6.36
+     - +0.039 (slow +0.149), no endpoint below 0
+     - 4 pins over a limit on routed nets (3 of them on the
+       ``sg13g2_o21ai_1`` net of ``wire11159`` at 4.18 ns, as in r24)
+
+What the first round shows:
+
+- Hold in func is met on the routed layout (+0.039 ns at fast, r24 -0.162
+  ns): with unchanged cells locked, no routed wire was lost to a cell that
+  the repair did not change.
+- Setup reads -0.327 ns once the changed nets are routed, against -0.014
+  ns estimated (r24 -0.244 ns). Moves of up to 175 um put new buffers far
+  from the spot where the repair timed them.
+- Every marker lies in one window of about 200 x 200 um, x 100 to 300 um
+  and y 300 to 500 um, over the west part of covariance bank 3 (which spans
+  y 368.2 to 432.6 um): shorts on Metal4, Metal5 and TopMetal1 between nets
+  that cross the memory. Among them are new hold-buffer nets from below the
+  memory to above it (``hold20769/A`` at y 306 um fed from ``hold21064/X``
+  at y 442 um) and fanout nets with loads on both sides (``net9663``,
+  ``net9598``). The antenna rounds' routings left 7 and 10 markers there;
+  taking the marked nets' wires out and routing them again made 15, 33 and
+  42, so the clearing does not converge there, and each of its rounds took
+  about 15 minutes.
+
+Trial r25a: diodes on the guides before the repair's routing
+------------------------------------------------------------
+
+To spare the antenna rounds' routings (each reruns the router over the
+whole block, 12 to 25 minutes here), ``repair_antennas sg13g2_antennanp
+-iterations 5 -ratio_margin 10`` was put after the routed repair's
+``global_route`` and before its ``detailed_route``, on a copy of trial
+r24e's ``8_eco_shift.odb`` (6 threads). It found 77 antenna nets, placed
+134 diodes and left none by the guides, but detailed routing stopped with
+DRT-1231 (pins without an access point: ``u_eigen.u_angle.w[17]`` SCD,
+``_160077_/A1``, ``_234741_/A1``, ``u_beam.product_im_im[1][14]`` SCD),
+since the diodes went in beside routed pins. Not taken into the flow.
