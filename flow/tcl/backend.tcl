@@ -781,10 +781,13 @@ proc unroute_all_nets {} {
   puts "signal nets unrouted: $count"
 }
 
-# diodes on the nets that break an antenna rule as routed, and the router again on those nets,
-# until none is left or the rounds are spent
-proc antenna_rounds {stage rounds} {
-  set report ""
+# Diodes on the nets that break an antenna rule as routed, and the router again, until no
+# antenna net and no router marker is left or the rounds are spent. The markers of the routing
+# before (its report) and of a round's routing are cleared by their windows (clear_route_markers).
+proc antenna_rounds {stage rounds report} {
+  if {[llength [marker_boxes $report]] > 0} {
+    set report [clear_route_markers ${stage}_0 $report 2]
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     set count [check_antennas -report_file [stage_file reports/${stage}_antennas_$round.rpt]]
     puts "antenna round $round: $count nets"
@@ -794,79 +797,124 @@ proc antenna_rounds {stage rounds} {
     repair_antennas sg13g2_antennanp -iterations 1
     set report [stage_file reports/${stage}_antennas_drc_$round.rpt]
     detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+    if {[llength [marker_boxes $report]] > 0} {
+      set report [clear_route_markers ${stage}_$round $report 2]
+    }
   }
   if {$round > $rounds} {
     puts "antenna nets after $rounds rounds: [check_antennas -report_file [stage_file reports/${stage}_antennas.rpt]]"
   }
-  if {$report ne ""} {
-    clear_route_markers $stage $report 3
-  }
+  puts "route markers left: [llength [marker_boxes $report]]"
 }
 
-# nets that a detailed-route report names at a marker
-proc marker_nets {report} {
+# the boxes of a detailed-route report's markers, in database units
+proc marker_boxes {report} {
   if {![file exists $report]} {
     error "no detailed-route report $report"
   }
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set names {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend names $name
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}]
   }
-  return [lsort -unique $names]
+  if {[llength $boxes] != [regexp -all {violation type:} $text]} {
+    error "$report: [regexp -all {violation type:} $text] markers, [llength $boxes] boxes read"
+  }
+  return $boxes
 }
 
-# r24: the first antenna round's routing ended at 1 marker, a short that stayed in the GDS. While
-# the router's last report names nets at a marker, their wires are taken out and routed again.
-# A round that leaves every net of the round before at a marker ends the clearing: r25's first
-# routed round cleared the same 8 nets three times, each at about 15 minutes, and they came back
-# each time (shorts over covariance bank 3 on TopMetal1).
-proc clear_route_markers {stage report rounds} {
-  set block [ord::get_db_block]
-  set previous {}
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set names [marker_nets $report]
-    if {[llength $names] == 0} {
-      puts "route markers: none"
-      return
-    }
-    if {[llength $previous] > 0} {
-      set kept 1
-      foreach name $previous {
-        if {$name ni $names} {
-          set kept 0
+# Windows round the markers, widened by reach um and merged where they overlap.
+proc marker_windows {boxes reach} {
+  set d [ord::microns_to_dbu $reach]
+  set windows [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $d}] [expr {$y0 - $d}] [expr {$x1 + $d}] [expr {$y1 + $d}]
+  }]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach w $windows {
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] a0 b0 a1 b1
+        lassign $w x0 y0 x1 y1
+        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+          lset out $i [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
+          set joined 1
+          set merged 1
+          break
         }
       }
-      if {$kept} {
-        puts "route markers: round [expr {$round - 1}] cleared no net, clearing stops"
-        break
+      if {!$joined} {
+        lappend out $w
       }
     }
-    set previous $names
-    set cleared 0
-    foreach name $names {
-      # the report writes bus bits escaped, as the database names them; try the plain form too
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
+    set windows $out
+  }
+  return $windows
+}
+
+# r24 left one short where the antenna round's routing ended at a marker, and r25's first round
+# showed that routing only the marked nets again does not converge: over covariance bank 3 the
+# markers rose from 7 to 15, 33 and 42 in three rounds. Instead every signal net with a pin in a
+# window 80 um round the markers loses its wire, all get new guides, and the router lays them
+# together; on a copy of r25's first-round result (42 markers) that took 1,435 nets and left no
+# marker (trial r25h). A round that leaves as many markers as before ends the clearing. Returns
+# the last report.
+proc clear_route_markers {stage report rounds} {
+  set block [ord::get_db_block]
+  set previous -1
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set boxes [marker_boxes $report]
+    if {[llength $boxes] == 0} {
+      puts "route markers: none"
+      return $report
+    }
+    if {$previous >= 0 && [llength $boxes] >= $previous} {
+      puts "route markers: round [expr {$round - 1}] left [llength $boxes] of $previous, clearing stops"
+      return $report
+    }
+    set previous [llength $boxes]
+    set windows [marker_windows $boxes 80]
+    set taken 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        continue
       }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] == 0} {
+        continue
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      foreach w $windows {
+        lassign $w x0 y0 x1 y1
+        if {[lindex $xs end] >= $x0 && [lindex $xs 0] <= $x1 && [lindex $ys end] >= $y0 && [lindex $ys 0] <= $y1} {
+          odb::dbWire_destroy [$net getWire]
+          incr taken
+          break
+        }
       }
     }
-    puts "route markers round $round: nets [join $names {, }], wires taken out $cleared"
+    puts "route markers round $round: [llength $boxes] markers in [llength $windows] windows, wires taken out $taken"
+    global_route_settings
+    global_route -allow_congestion
+    remove_strap_blockages
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set report [stage_file reports/${stage}_markers_$round.rpt]
     detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
-  set names [marker_nets $report]
-  if {[llength $names] > 0} {
-    puts "route markers left on nets: [join $names {, }]"
-  } else {
-    puts "route markers: none"
-  }
+  puts "route markers left: [llength [marker_boxes $report]]"
+  return $report
 }
 
 # nets with pins in both covariance channels, whose shortest route crosses banks 1 and 2, with

@@ -16,7 +16,7 @@ remove_strap_blockages
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc [stage_file reports/${tag}_drc.rpt] \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-antenna_rounds $tag 3
+antenna_rounds $tag 3 [stage_file reports/${tag}_drc.rpt]
 
 # fill has only the supply rails, so it goes in after routing
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
