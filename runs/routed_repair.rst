@@ -731,3 +731,74 @@ r24e's ``8_eco_shift.odb`` (6 threads). It found 77 antenna nets, placed
 DRT-1231 (pins without an access point: ``u_eigen.u_angle.w[17]`` SCD,
 ``_160077_/A1``, ``_234741_/A1``, ``u_beam.product_im_im[1][14]`` SCD),
 since the diodes went in beside routed pins. Not taken into the flow.
+
+Run r25, second routed round and final
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup, slow, ns (endpoints)
+     - hold, fast, ns
+     - what it did
+   * - first round's result, extracted
+     - -0.327 (48), TNS -6.36
+     - +0.039
+     - 4 pins over a limit on routed nets
+   * - func repair, changed nets estimated
+     - +0.043
+     - +0.067
+     - 3 buffers for slew and capacitance (26 nets), 34 buffers in, 1 out,
+       34 cells sized for setup, 1 hold buffer; 74 cells legalized (largest
+       move 15.0 um), 111 nets unrouted; no pin over a limit
+   * - capture and shift, on the extraction
+     -
+     - +0.067 before, +0.101 after
+     - no endpoint below the margin in shift
+   * - routing of the changed nets
+     -
+     -
+     - 25 markers, all left from the first round
+   * - antenna rounds
+     -
+     -
+     - 2 nets, then 0; the round's routing ended at 53 markers
+   * - marker clearing (8c7478f: marked nets only)
+     -
+     -
+     - 13 nets taken out, 63 markers after, clearing stopped for no
+       progress
+   * - final, extracted (``9_final.odb``)
+     - -0.112 (1), TNS -0.11
+     - +0.099 (slow +0.203)
+     - 63 router markers in the layout
+
+The one setup miss left, ``u_eigen.u_angle.b_lower[1]`` to
+``partial_upper_lower[17]``, ends on ``_206007_/Y`` (``sg13g2_xnor2_1``)
+driving 0.134 pF at 1.72 ns of slew into one load: a long route on one
+net of the angle unit (OpenSTA on ``9_final.odb`` with its extraction).
+
+Trial r25h: markers cleared by window
+-------------------------------------
+
+The marker clearing and antenna rounds of 76939ab, run by a script on a copy
+of r25's ``8_eco2.odb`` (fill taken out first) with the marker report of
+r25's last routing (63 markers), 6 threads; then ``final.tcl`` and the GDS;
+judged by the flow's report and by a sign-off run of routing, lvs, antenna,
+slack, electrical, clocks and drc alone (``--only``), which had not ended
+when the session's work was landed.
+
+- Window clearing: the 63 markers lie in one window (x 160.9 to 235.7 um,
+  y 349.2 to 447.7 um before the 80 um reach); 1,206 signal nets with a
+  pin in the widened window lost their wires; after new guides and
+  detailed routing no marker was left.
+- Antenna rounds: 10 nets, diodes and routing, no marker; then no antenna
+  net. On an earlier copy (r25's first-round result, 42 markers, window
+  80 to 320 um by 280 to 520 um) the same clearing took 1,435 nets and left
+  no marker and 11 antenna nets.
+- Final, extracted: setup -0.112 ns at slow (1 endpoint, as r25), hold
+  +0.217 ns at slow and -0.126 ns at fast (2 endpoints; r25 +0.099 ns). The
+  nets routed again came out shorter than routed before, as in r24's hold
+  miss, so the clearing needs a check and repair round after it, as the
+  routed repair rounds have.

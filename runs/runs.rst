@@ -319,6 +319,17 @@ Instances count every placed instance, macros included.
      - 1,573,948 (sign-off ``cell_area_um2``)
      - 98,087 placed cells (sign-off)
      - the angle unit's a+d and a-d in the start cycle and a registered start (RTL, 0bb6222); rebuffer chains on failing paths removed and the paths sized again after global route and in the routed repair, 10% electrical margin, 0.10 ns test-mode hold margin (c82be20); scan_out port buffers (bcfaffc) laid out
+   * - r25
+     - ``make signoff THREADS=8 RECORD=1`` in a clean checkout started at c9dfa2e; a13d70f taken in during synthesis, 8c7478f before the second routed round's routing
+     - final database, GDS and sign-off, all by ``make signoff``
+     - -0.313 placed, -0.008 after the tree's repair, -1.754 at global route and -0.344 after its repair, -1.489 routed and extracted, -0.014 after the first routed round (estimated), -0.327 once routed, +0.043 after the second round (estimated), -0.112 final
+     - -1.0, -0.01, -46.56, -1.60, -128.38, -0.01, -6.36, 0.00, -0.11 final (1 endpoint)
+     - at global route -0.110 slow, -0.154 fast (5 endpoints); after the first round +0.039 fast estimated and +0.039 once routed; final +0.203 slow, +0.099 fast
+     - 0, without the overflow allowance
+     - the first round's routings left 7 and 10 markers over covariance bank 3, clearing the marked nets raised them to 42; the second round ended at 63 markers there, left in the GDS
+     - SIGNOFF_AREA
+     - SIGNOFF_CELLS
+     - two routed repair rounds, unchanged cells locked in the routed legalizations, unwired nets estimated in the test-mode sessions, 0.04 ns setup margin in the routed repair (c9dfa2e to a13d70f); marker clearing stops without progress (8c7478f)
 
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
@@ -386,6 +397,13 @@ database, and sign-off is the ``slack`` check.
      - -1.489, -0.014
      - -0.275
      - -0.275
+   * - r25
+     - -0.313
+     - -1.283, -0.008
+     - -1.754, -0.344
+     - -1.489, -0.014; second round -0.327, +0.043
+     - -0.112
+     - SIGNOFF_SLACK
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
@@ -401,11 +419,35 @@ stack), ``reset_recovery.rst`` (the staged core reset) and
 in red) from r14, ``r17_worst_paths.txt`` and ``r17_final.png`` (the final
 GDS, no marker left) from r17, and ``r20_worst_paths.txt`` (written by
 ``scripts/worst_paths.py`` from r20's sign-off run), ``r23_worst_paths.txt``
-from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, and ``final.png``
-and ``final_small.png`` (drawn by ``scripts/layout_boxes.tcl`` and
-``scripts/layout_picture.py``, the commands of ``make picture``, by unit) from
-r24. ``memory_outputs.rst`` gives the memory
+from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, ``r25_worst_paths.txt`` from r25's, and
+``final.png`` and ``final_small.png`` (drawn by ``scripts/layout_boxes.tcl``
+and ``scripts/layout_picture.py``, the commands of ``make picture``, by unit)
+from r25. ``memory_outputs.rst`` gives the memory
 output buffers.
+
+Run r25 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout started
+at c9dfa2e with ``build/`` empty. While it ran, three commits were pulled
+into the checkout: 4112a47 and a13d70f during synthesis (the routed stage's
+single-net estimate and the order of its estimates; the placement and tree
+stages read c9dfa2e's ``backend.tcl``, whose difference is not called
+there) and 8c7478f before the second routed round's routing (marker
+clearing stops without progress). Synthesis to the routed database took
+1 h 11 min and gave r24's figures to the digit; the first routed round
+took 1 h 53 min (its routing, two antenna rounds and three marker
+clearings), the second 1 h 11 min, the final stage, GDS and views 6 min.
+Make's sign-off step then runs ``make gds`` as a make of its own, which
+judged the stages by content again: ``backend.tcl`` had changed with
+8c7478f, so it placed the design again and built the tree again
+(``5_place.odb`` and ``6_cts*.odb`` were rewritten) and was stopped in the
+global-route stage. ``7_grt.odb`` and every later database, the final
+netlist and the GDS are those of the run. The sign-off run was then started
+by hand with ``--record`` on that layout (``signoff run signoff/dfa.toml -j 8
+--record``); make's later steps (macro, floorplan and clock checks, scan
+shift, the four-state simulations) did not run for r25. Pulling a commit
+that changes a stage's input into a running checkout makes every later make
+of that checkout build the stage again, so a run takes in no commit once
+started. The routed stage's records are in ``routed_repair.rst`` (sections
+Run r25, first routed round, and Run r25, second routed round and final).
 
 Run r24 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout at
 c82be20, with ``build/`` empty at its start, from synthesis to the sign-off

@@ -10,36 +10,36 @@ stages. It is one flat level in IHP SG13G2 at 115 MHz, with ten SRAM macros.
 Its window is rebanked onto four single-port 512x32 macros, because the memory
 release withdrew the single-port 512x64.
 
-![final layout, run r24](runs/final_small.png)
+![final layout, run r25](runs/final_small.png)
 
-Final layout of run r24 by unit, routing left out (`runs/final.png`, drawn by
+Final layout of run r25 by unit, routing left out (`runs/final.png`, drawn by
 the commands of `make picture`): memories blue, covariance orange,
 eigensolver green, beamformer violet, correlator yellow, capture and window
 light blue, result teal, control grey, clock tree black, pass-through stages
 red. Window banks along the north edge, covariance banks south-west,
 matrices A and V south-east.
 
-The block is **not signed off**. Run r24 built the layout with the RTL and
-flow of c82be20 from a clean checkout by `make signoff THREADS=8 RECORD=1`,
-from synthesis through the sign-off run with `--record`, and ends SIGNOFF
-FAIL: 25 checks passed, `routing` and `lvs` fail on one short that the
-routing of the first antenna round left on TopMetal1, and slack and
-electrical are open. Rows for `routing` and `lvs` are on the pending list
-since; a sign-off run of slack, electrical, routing and lvs alone
-(`--only`) on r24's layout with those rows reads each of the four as OPEN,
-and the other 25 checks passed in r24's full run. Against r23, setup at
-slow went from -0.690 to -0.275 ns (50 to 53 endpoints, TNS -4.87 to -6.77 ns): the angle unit's operand
-paths are gone, and the worst is now the eigenvalue selection. The routed
-stage left new misses that its own figures did not show: hold at fast in
-func (-0.162 ns, 2 endpoints) and 5 slew pins (worst 4.16 ns against 2.51)
-and 2 capacitance pins at slow, on nets that the routing after its repair
-changed, with no check after that routing; and the hold of `scan_in[0]` in
-capture and shift (-0.263 ns at fast, -0.156 ns at typical), since the
-test-mode hold repair timed the routed clock nets by placement estimates.
-The `scan_out` port buffers are laid out and pass. DRC (the kit's main rules), antenna, power, IR drop,
-clocks, the register comparison, the bench, gate-level simulation,
-equivalence, structure, crossings, mutants, coverage and the constraint
-checks pass (`runs/runs.rst`, `runs/routed_repair.rst`).
+The block is **not signed off**. Run r25 built the layout from a clean
+checkout by `make signoff THREADS=8 RECORD=1` with the RTL of r24 and the
+flow of a13d70f (8c7478f for the second routed round's routing); its
+sign-off run was started by hand with `--record` on the final layout, since
+make's sign-off step began to build the placement again after a commit had
+been pulled into the running checkout (`runs/runs.rst`, Run r25). The routed
+stage now runs two rounds of extraction, repair and routing of the changed
+nets, with the cells that a repair left locked in place. Against r24, setup
+at slow went from -0.275 ns (53 endpoints) to -0.112 ns on 1 endpoint (a
+long net in the angle unit), hold is met in func, capture and shift at every
+corner (r24: -0.162 ns in func, -0.263 ns on `scan_in[0]`), and no pin is
+over a slew, capacitance or fanout limit (r24: 5 slew, 2 capacitance). What
+fails is routing: the routings of the antenna rounds left shorts over
+covariance bank 3, where nets cross the memory on Metal4 to TopMetal1, and
+routing only the marked nets again made them more (7 to 42 in the first
+round, 63 at the end). SIGNOFF_SUMMARY Since r25, 76939ab clears markers by
+window: every signal net with a pin within 80 um of the markers is routed
+again from new guides. Trial r25h ran that on a copy of r25's second-round
+result: 1,206 nets, then no marker; one antenna round of 10 nets, then no
+marker and no antenna net (`runs/routed_repair.rst`, Trial r25h; no clean
+run and no full sign-off of it yet).
 
 ## Targets and measured results
 
@@ -49,15 +49,15 @@ checks pass (`runs/runs.rst`, `runs/routed_repair.rst`).
 | Setup after the clock tree, propagated clocks | slack >= 0 | -0.008 ns after its repair, 2 endpoints, TNS -0.01 ns (r23: -0.241 ns) | r24, c82be20 |
 | Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.025 ns in func after its repair | r24 |
 | Setup and hold at global route | slack >= 0 | setup -1.754 ns before and -0.344 ns after the stage's repair (12 endpoints; r23: -1.155 and -0.272 ns), hold -0.110 ns slow, -0.154 ns fast (5 endpoints); detailed routing is not held back on these figures | r24 |
-| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.275 ns, 53 endpoints, TNS -6.77 ns, worst the eigensolver's eigenvalue selection (r23: -0.690 ns); recovery +0.381 ns; pclk met | r24 |
-| Routed hold, fast, every mode | >= 0 | -0.162 ns in func (2 endpoints, covariance `sign_i[2]` to `parked_i[2][25]`); -0.263 ns in capture and shift, -0.156 ns at typical (`scan_in[0]` through its gate to a scan flop's SCD) | r24 |
+| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.112 ns, 1 of 21,588 endpoints (`u_eigen.u_angle.b_lower[1]` to `partial_upper_lower[17]`, its last net 0.134 pF at 1.72 ns of slew); r24: -0.275 ns, 53 endpoints; pclk met | r25, a13d70f |
+| Routed hold, fast, every mode | >= 0 | met in func, capture and shift at slow, typical and fast (flow report +0.099 ns at fast in func); r24: -0.162 ns in func, -0.263 ns in capture and shift | r25 |
 | Removal in every mode | >= 0 | met (+0.183 ns at fast in capture and shift) | r24 |
 | Detailed routing (sign-off `routing`) | no marker | fails: 1 short on TopMetal1 (`net19879` with `u_eigen.store_data[9]`), left by the first antenna round's routing at 1 marker; first routing and the repair's routing ended at 0 markers | r24 |
 | Antenna | no violation | none: 20 nets as first routed, 47 after the repair's routing, 0 after the first antenna round | r24 |
 | Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | 73.1 mW from the workload, drop 0.083% (1.0 mV) on VSS and 0.073% (0.88 mV) on VDD, fed at the assumed chip-grid crossings | r24 |
 | Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 9,719 registers, with 1,002 of 34,810 compare points on random cycles | r24 |
 | Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | port registers of clk within 0.131 ns at slow (776 registers), of pclk within 0.024 ns; clock-pin slew 62.9 ps at most | r24 |
-| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | at slow 5 pins over slew (worst 4.164 ns against 2.507) and 2 over capacitance (356.7 fF against 300), 1 over capacitance at typical, none at fast, fanout met in every mode; every port buffered (r23: 5 slew, 1 capacitance, 6 `scan_out` ports without a buffer) | r24 |
+| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | met in every mode and corner, every port buffered; the check fails only on its pending row, which had nothing left to hold (r24: 5 slew and 2 capacitance pins at slow) | r25 |
 | LVS | clean | fails on the same short as routing; every other item passes | r24 |
 | DRC | clean | clean on the kit's main rules (590 rules); the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r24 |
 | Global-route overflow | 0 | 0 without the overflow allowance | r24 |
