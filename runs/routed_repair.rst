@@ -774,6 +774,14 @@ Run r25, second routed round and final
      - +0.099 (slow +0.203)
      - 63 router markers in the layout
 
+The sign-off run on this layout (``signoff run signoff/dfa.toml -j 8
+--record``, started by hand, ``runs/runs.rst``) ends SIGNOFF FAIL: 24
+passed; setup -0.112 ns on 1 endpoint, hold met in every mode and corner
+(+0.101 ns at least), no pin over a slew, capacitance or fanout limit,
+antenna and clocks pass; routing, lvs and drc fail at the shorts between
+``net21063``, ``u_covariance.pair_i[1][15]`` and ``u_eigen.store_data[7]``
+at about (208, 368 to 415) um (Metal5, TopVia1, TopMetal1).
+
 The one setup miss left, ``u_eigen.u_angle.b_lower[1]`` to
 ``partial_upper_lower[17]``, ends on ``_206007_/Y`` (``sg13g2_xnor2_1``)
 driving 0.134 pF at 1.72 ns of slew into one load: a long route on one
@@ -786,8 +794,11 @@ The marker clearing and antenna rounds of 76939ab, run by a script on a copy
 of r25's ``8_eco2.odb`` (fill taken out first) with the marker report of
 r25's last routing (63 markers), 6 threads; then ``final.tcl`` and the GDS;
 judged by the flow's report and by a sign-off run of routing, lvs, antenna,
-slack, electrical, clocks and drc alone (``--only``), which had not ended
-when the session's work was landed.
+slack, electrical, clocks and drc alone (``--only``), stopped after antenna
+(pass), electrical (no pin over a limit; it fails only on its pending row)
+and slack (hold -0.126 ns at fast in func, capture and shift on
+``u_covariance.sign_i[2]`` to ``parked_i[2][25]``, 2 endpoints; setup
+-0.112 ns) had ended; routing, lvs, clocks and drc did not end.
 
 - Window clearing: the 63 markers lie in one window (x 160.9 to 235.7 um,
   y 349.2 to 447.7 um before the 80 um reach); 1,206 signal nets with a

@@ -327,8 +327,8 @@ Instances count every placed instance, macros included.
      - at global route -0.110 slow, -0.154 fast (5 endpoints); after the first round +0.039 fast estimated and +0.039 once routed; final +0.203 slow, +0.099 fast
      - 0, without the overflow allowance
      - the first round's routings left 7 and 10 markers over covariance bank 3, clearing the marked nets raised them to 42; the second round ended at 63 markers there, left in the GDS
-     - SIGNOFF_AREA
-     - SIGNOFF_CELLS
+     - 1,577,440 (sign-off ``cell_area_um2``)
+     - not recorded
      - two routed repair rounds, unchanged cells locked in the routed legalizations, unwired nets estimated in the test-mode sessions, 0.04 ns setup margin in the routed repair (c9dfa2e to a13d70f); marker clearing stops without progress (8c7478f)
 
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
@@ -403,7 +403,7 @@ database, and sign-off is the ``slack`` check.
      - -1.754, -0.344
      - -1.489, -0.014; second round -0.327, +0.043
      - -0.112
-     - SIGNOFF_SLACK
+     - -0.112
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the

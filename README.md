@@ -34,7 +34,7 @@ over a slew, capacitance or fanout limit (r24: 5 slew, 2 capacitance). What
 fails is routing: the routings of the antenna rounds left shorts over
 covariance bank 3, where nets cross the memory on Metal4 to TopMetal1, and
 routing only the marked nets again made them more (7 to 42 in the first
-round, 63 at the end). SIGNOFF_SUMMARY Since r25, 76939ab clears markers by
+round, 63 at the end). The sign-off run on r25's layout ends SIGNOFF FAIL: 24 checks passed; `drc` fails at those shorts (Metal5, TopVia1 and TopMetal1 spacing) and `electrical` only on its pending row, which had nothing left to hold; `routing`, `lvs` and `slack` are open on their rows. Since r25, 76939ab clears markers by
 window: every signal net with a pin within 80 um of the markers is routed
 again from new guides. Trial r25h ran that on a copy of r25's second-round
 result: 1,206 nets, then no marker; one antenna round of 10 nets, then no
@@ -51,17 +51,17 @@ run and no full sign-off of it yet).
 | Setup and hold at global route | slack >= 0 | setup -1.754 ns before and -0.344 ns after the stage's repair (12 endpoints; r23: -1.155 and -0.272 ns), hold -0.110 ns slow, -0.154 ns fast (5 endpoints); detailed routing is not held back on these figures | r24 |
 | Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.112 ns, 1 of 21,588 endpoints (`u_eigen.u_angle.b_lower[1]` to `partial_upper_lower[17]`, its last net 0.134 pF at 1.72 ns of slew); r24: -0.275 ns, 53 endpoints; pclk met | r25, a13d70f |
 | Routed hold, fast, every mode | >= 0 | met in func, capture and shift at slow, typical and fast (flow report +0.099 ns at fast in func); r24: -0.162 ns in func, -0.263 ns in capture and shift | r25 |
-| Removal in every mode | >= 0 | met (+0.183 ns at fast in capture and shift) | r24 |
-| Detailed routing (sign-off `routing`) | no marker | fails: 1 short on TopMetal1 (`net19879` with `u_eigen.store_data[9]`), left by the first antenna round's routing at 1 marker; first routing and the repair's routing ended at 0 markers | r24 |
-| Antenna | no violation | none: 20 nets as first routed, 47 after the repair's routing, 0 after the first antenna round | r24 |
-| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | 73.1 mW from the workload, drop 0.083% (1.0 mV) on VSS and 0.073% (0.88 mV) on VDD, fed at the assumed chip-grid crossings | r24 |
+| Removal in every mode | >= 0 | met in every mode and corner (sign-off `slack`) | r25 |
+| Detailed routing (sign-off `routing`) | no marker | open: shorts and spacing between `net21063`, `u_covariance.pair_i[1][15]` and `u_eigen.store_data[7]` on Metal5, TopVia1 and TopMetal1 at about (208, 368 to 415) um over covariance bank 3, where the router ended at 63 markers after the antenna rounds and the marker clearing (r24: 1 short) | r25 |
+| Antenna | no violation | none: 20 nets as first routed; the antenna rounds found 40, then 2, then 0 nets in the first routed round and 2, then 0 in the second | r25 |
+| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | pass; 73.1 mW from the workload, fed at the assumed chip-grid crossings | r25 |
 | Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 9,719 registers, with 1,002 of 34,810 compare points on random cycles | r24 |
-| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | port registers of clk within 0.131 ns at slow (776 registers), of pclk within 0.024 ns; clock-pin slew 62.9 ps at most | r24 |
+| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | pass | r25 |
 | Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | met in every mode and corner, every port buffered; the check fails only on its pending row, which had nothing left to hold (r24: 5 slew and 2 capacitance pins at slow) | r25 |
-| LVS | clean | fails on the same short as routing; every other item passes | r24 |
-| DRC | clean | clean on the kit's main rules (590 rules); the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r24 |
+| LVS | clean | open: 1 short, `u_eigen.store_data[7]` with `u_covariance.pair_i[1][15]` and `net21063`, the routing shorts; every other item passes | r25 |
+| DRC | clean | fails on the kit's main rules only at the routing shorts: M5.b (2), TM1.b (2), TV1.b (1), at about (208, 368 to 415) um; the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r25 |
 | Global-route overflow | 0 | 0 without the overflow allowance | r24 |
-| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline), pins, layers and chains, the clock check at slow, typical and fast (no register on a branch net, least memory lead 0.528 ns at slow and 0.245 ns at fast), both four-state simulations and the scan shift simulation on the final netlist pass; `make signoff` ends 7 passed, 1 failed, the failed step being the sign-off run | r24 |
+| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline), pins, layers and chains, the clock check at slow, typical and fast (no register on a branch net, least memory lead 0.528 ns at slow and 0.245 ns at fast), both four-state simulations and the scan shift simulation on the final netlist pass; `make signoff` ends 7 passed, 1 failed, the failed step being the sign-off run | r24; not run for r25 (runs/runs.rst, Run r25) |
 | Size | about 33,000 placed instances (estimate) | 74,044 logic cells, 152,402 synthesized cells with buffers and ties, 98,087 placed cells (sign-off) | r24 |
 | Synthesized logic cells (sign-off `size`) | at most 99,000 | 74,044 | r24 |
 | Macros | at most 10, none withdrawn | 10, none withdrawn | r24 |
@@ -108,29 +108,23 @@ reviewed as rows C1 to C6 of `doc/design_review.rst`. Synthesis maps arrays
 without a reset to registers of their RTL words (a3a4bd4), which the
 register comparison needs.
 
-Open, each with its figure in `signoff/pending` from the sign-off of r24:
-routed setup at slow (-0.275 ns, 53 endpoints), worst the eigensolver's
-eigenvalue selection through the compares of its insertion and their
-fanout trees of `sg13g2_buf_1` (`runs/angle_iteration.rst`); hold at fast in
-func (-0.162 ns, 2 endpoints) and of `scan_in[0]` in capture and shift
-(-0.263 ns); five pins over the slew limit and two over capacitance at
-slow; and one short left by the antenna round's routing, which fails
-`routing` and `lvs`. The causes lay in r24's routed stage
-(`runs/routed_repair.rst`, section Run r24): no hold, slew or capacitance
-check follows the routing of the nets that its repair changed, the
-test-mode hold repair timed routed clock nets by placement estimates, and
-the antenna rounds moved on while the router still reported a marker.
-Detailed routing starts whatever the timing at global route, which the
-closure plan wants at 0 or better in every mode and corner first; this is
-not built into the flow. Since r24, e4d8af0 lets the routed test-mode
-sessions read the routed repair's extraction and routes the nets at a
-router marker again after the antenna rounds; trial r24e ran that routed
-stage on r24's routed database (not a clean `make signoff`, no sign-off run):
-no `scan_in` path fails there, setup reads -0.244 ns and func hold -0.161
-ns (`runs/routed_repair.rst`, section Trial r24e). The records of this
-round are `runs/runs.rst`,
-`runs/angle_iteration.rst` (the angle unit's operand change and r24's
-setup by stage) and `runs/routed_repair.rst` (r24's routed stage).
+Open, each with its figure in `signoff/pending` from the sign-off of r25:
+routed setup at slow (-0.112 ns on 1 endpoint, a long net in the angle
+unit) and the router's markers over covariance bank 3 (63 shorts), which
+fail `routing` and `lvs`. Hold in every mode and the slew, capacitance and
+fanout limits are met since the routed stage runs a second round of
+extraction, repair and routing, and locks the cells that a repair left
+(`runs/routed_repair.rst`, sections on r24's hold miss and Run r25). The
+markers come from the routings of the antenna rounds and from routing only
+the marked nets again; 76939ab routes every net near the markers again
+instead, which trial r25h ran on r25's second-round result (no marker
+left, hold at fast -0.126 ns on 2 endpoints after it, so that step still
+needs a repair round after it; not laid out by a clean run). Detailed
+routing starts whatever the timing at global route (-0.344 ns setup and
+-0.154 ns hold at fast after its repair in r24 and r25), which the closure
+plan wants at 0 or better in every mode and corner first; this is not built
+into the flow. The records of this round are `runs/runs.rst` (Run r25) and
+`runs/routed_repair.rst`.
 
 The planned size is corrected in the specification
 (`doc/specification.rst`, section Correlator lags and size): the block is
