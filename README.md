@@ -152,7 +152,7 @@ on the RTL and the four-state simulation of the RTL, since synthesis keeps
 one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
 `N passed, N failed`. A CI dry run at a13d70f (the RTL of r24, the flow since) took
-25 minutes at 4 threads and passed 8 of 8 steps. CI stops at
+21 minutes at 4 threads and passed 8 of 8 steps. CI stops at
 placement, since the layout to GDS takes over two hours at 8 threads (r24:
 synthesis to the routed database in 1 h 24 min, the routed repair, its
 routing and the antenna rounds 44 minutes, the final stage and GDS 3
