@@ -15,3 +15,6 @@ export MACRO_CLOCK_LEAD = 0.9
 export ROUTE_ITERATIONS = 20
 # the routed repair's routing stops here; the router stops early at no marker
 export ECO_ROUTE_ITERATIONS = 20
+# hold margin of the routed rounds' repair against the data nets' placement estimates, the timing
+# that a net laid again by the marker clearing comes back to (repair_hold_as_rerouted)
+export HOLD_REROUTE_MARGIN = 0.02

@@ -95,17 +95,23 @@ $(DFA_BUILD)/7_grt.odb: $(DFA_BUILD)/6_cts.odb $(call content,flow/backend.mk fl
 $(DFA_BUILD)/8_route.odb: $(DFA_BUILD)/7_grt.odb $(call content,flow/backend.mk flow/tcl/route.tcl)
 	$(STAGE) flow/tcl/route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
-eco: $(DFA_BUILD)/8_eco2.odb
+eco: $(DFA_BUILD)/8_eco3.odb
 
 # A round of repair on the routed database: func against the extraction of the round's input,
-# then hold in the test modes, then guides, detailed routing and antenna rounds for the nets that
-# the repair changed. $(1) is the round's input, $(2) the name of its files. The second round
-# extracts the first round's routing and mends what that routing did to the changed nets.
+# then hold in func against the data nets' estimates as well, then hold in the test modes, then
+# guides, detailed routing and antenna rounds for the nets that the repair changed. $(1) is the
+# round's input, $(2) the name of its files, $(3) the marker report of the input's last routing.
+# Each later round extracts the round before's routing and mends what that routing, and the marker
+# clearing of its antenna rounds, did to the nets that it laid again; a round that changes no net
+# routes nothing.
 define eco_round
 $$(DFA_BUILD)/$(2)_shift.odb: $$(DFA_BUILD)/$(1).odb $$(call content,flow/backend.mk flow/tcl/eco.tcl \
   flow/tcl/hold_test.tcl flow/tcl/backend.tcl $$(SDC_FILE) $$(TEST_SDC))
 	export ECO_IN=$(1).odb ECO_TAG=$(2) && $$(STAGE) flow/tcl/eco.tcl 2>&1 | tee $$(LOGS)/$(2).log
-	export HOLD_MODE=capture HOLD_IN=$$(DFA_BUILD)/$(2)_func.odb HOLD_OUT=$$(DFA_BUILD)/$(2)_capture.odb \
+	export HOLD_MODE=func HOLD_IN=$$(DFA_BUILD)/$(2)_func.odb HOLD_OUT=$$(DFA_BUILD)/$(2)_hold.odb \
+	  HOLD_SPEF=$$(DFA_BUILD)/$(2)_before.spef && \
+	  $$(HOLD_TEST) 2>&1 | tee $$(LOGS)/$(2)_hold.log
+	export HOLD_MODE=capture HOLD_IN=$$(DFA_BUILD)/$(2)_hold.odb HOLD_OUT=$$(DFA_BUILD)/$(2)_capture.odb \
 	  HOLD_SPEF=$$(DFA_BUILD)/$(2)_before.spef && \
 	  $$(HOLD_TEST) 2>&1 | tee $$(LOGS)/$(2)_capture.log
 	export HOLD_MODE=shift HOLD_IN=$$(DFA_BUILD)/$(2)_capture.odb HOLD_OUT=$$@ \
@@ -113,13 +119,14 @@ $$(DFA_BUILD)/$(2)_shift.odb: $$(DFA_BUILD)/$(1).odb $$(call content,flow/backen
 	  $$(HOLD_TEST) 2>&1 | tee $$(LOGS)/$(2)_shift.log
 
 $$(DFA_BUILD)/$(2).odb: $$(DFA_BUILD)/$(2)_shift.odb $$(call content,flow/backend.mk flow/tcl/eco_route.tcl flow/tcl/backend.tcl)
-	export ECO_TAG=$(2) && $$(STAGE) flow/tcl/eco_route.tcl 2>&1 | tee $$(LOGS)/$(2)_route.log
+	export ECO_TAG=$(2) ECO_IN_DRC=$(3) && $$(STAGE) flow/tcl/eco_route.tcl 2>&1 | tee $$(LOGS)/$(2)_route.log
 endef
 
-$(eval $(call eco_round,8_route,8_eco))
-$(eval $(call eco_round,8_eco,8_eco2))
+$(eval $(call eco_round,8_route,8_eco,8_route_drc.rpt))
+$(eval $(call eco_round,8_eco,8_eco2,8_eco_last_drc.rpt))
+$(eval $(call eco_round,8_eco2,8_eco3,8_eco2_last_drc.rpt))
 
-$(DFA_BUILD)/9_final.odb: $(DFA_BUILD)/8_eco2.odb $(call content,flow/tcl/final.tcl flow/tcl/backend.tcl $(SDC_FILE))
+$(DFA_BUILD)/9_final.odb: $(DFA_BUILD)/8_eco3.odb $(call content,flow/tcl/final.tcl flow/tcl/backend.tcl $(SDC_FILE))
 	$(STAGE) flow/tcl/final.tcl 2>&1 | tee $(LOGS)/9_final.log
 
 # the flow's klayout script finds the LEFs from the DEF's folder, so the DEF is streamed from the flow's results

@@ -665,7 +665,42 @@ proc estimate_unwired_nets {} {
     est::estimate_parasitic_net $sta_net
     incr count
   }
+  # the single-net estimate does not tell the timer, which would keep the delays it has
+  sta::delays_invalid
   puts "nets without a wire estimated from placement: $count"
+}
+
+# Placement estimates for every data net, the clock tree's nets keeping their extraction: the
+# timing that the nets would have if the router laid them again along their Steiner trees. Needs
+# estimate_parasitics before the SPEF was read, as estimate_unwired_nets does.
+proc estimate_data_nets {} {
+  est::set_parasitics_src placement
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "estimate_data_nets: the timer has no net [$net getName]"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  puts "data nets estimated from placement: $count"
+}
+
+# Hold repair against the estimate of every data net as well as against the extraction. A hold
+# path that meets its margin only through a detour of a routed wire fails once the net is routed
+# again: in trial r25h the marker clearing laid fanout14816's net again at 0.053 pF instead of
+# 0.189 pF, and u_covariance.sign_i[2] to parked_i[2][25] went from +0.116 to -0.126 ns at fast
+# (OpenSTA on both final layouts with their extraction; with the data nets estimated, r25h's
+# layout read the same -0.126 ns). The delay cells of this pass hold the path either way.
+proc repair_hold_as_rerouted {margin} {
+  estimate_data_nets
+  report_stage_timing "data nets estimated, clock nets extracted"
+  repair_timing -hold -hold_margin $margin -max_passes 10
 }
 
 proc unroute_changed_nets {before} {
@@ -805,6 +840,21 @@ proc antenna_rounds {stage rounds report} {
     puts "antenna nets after $rounds rounds: [check_antennas -report_file [stage_file reports/${stage}_antennas.rpt]]"
   }
   puts "route markers left: [llength [marker_boxes $report]]"
+  return $report
+}
+
+# signal nets with two pins or more and no routed wire
+proc unwired_signal_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # the boxes of a detailed-route report's markers, in database units

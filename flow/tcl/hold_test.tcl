@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] backend.tcl]
 # placement estimates: hold paths are short, and the margin is HOLD_TEST_MARGIN. Buffers go in at
 # the failing inputs, on paths that in func run on pclk or cross between the clocks under an
 # 8 ns bound, so their setup is not at risk; the next stage times func again.
+# On the routed database a func session runs too, with func's margin, for the hold repair against
+# the data nets' estimates (repair_hold_as_rerouted), which the routed repair's first session
+# leaves out; there the repair's checks keep setup within its margin.
 set mode $::env(HOLD_MODE)
 set ::clock_tree_built 1
 load_libraries
@@ -33,12 +36,15 @@ remove_fillers
 
 # gates of the test inputs are constant in func and have their fanout repaired only here
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_TEST_MARGIN) -max_passes 10
+set margin [expr {$mode eq "func" ? $::env(HOLD_MARGIN) : $::env(HOLD_TEST_MARGIN)}]
+repair_timing -hold -hold_margin $margin -max_passes 10
 if {[info exists ::env(HOLD_SPEF)]} {
+  repair_hold_as_rerouted $::env(HOLD_REROUTE_MARGIN)
   # on the routed database only new and resized cells move, so that other nets keep their wires
   legalize_changed $before
   check_placement -verbose
   unroute_changed_nets $before
+  read_corner_spefs $::env(HOLD_SPEF) {slow fast}
   estimate_unwired_nets
 } else {
   detailed_placement
