@@ -18,3 +18,6 @@ export ECO_ROUTE_ITERATIONS = 20
 # hold margin of the routed rounds' repair against the data nets' placement estimates, the timing
 # that a net laid again by the marker clearing comes back to (repair_hold_as_rerouted)
 export HOLD_REROUTE_MARGIN = 0.02
+# TopMetal1 adjustment of the routed stage's guides, whose crossings of the covariance memories the
+# detailed router could not lay at the global router's full TopMetal1 capacity (global_route_settings)
+export ECO_TOP_ADJUSTMENT = 0.25

@@ -733,7 +733,7 @@ proc unroute_changed_nets {before} {
 
 # layers and capacities of the global router, for the global-route stage and for the guides
 # after the routed repair
-proc global_route_settings {} {
+proc global_route_settings {{top_adjustment 0}} {
   # crowding Metal2 slows detailed routing, so it and Metal3 keep most of their tracks free
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment Metal2 0.65
@@ -745,10 +745,20 @@ proc global_route_settings {} {
   # cells east of covariance banks 2 and 3, where their data nets leave the stack
   set_global_routing_layer_adjustment Metal5 0.08
 
-  # TopMetal1 takes no adjustment, since its track pitch already allows for its spacing, but the
-  # global router takes from it only the tracks under the supply straps. A wire must keep 1.64 um
-  # from a strap, so blockages of that width go beside every strap while global routing runs and
-  # are removed before detailed routing (remove_strap_blockages).
+  # In the global-route stage TopMetal1 takes no adjustment, since its track pitch already allows
+  # for its spacing, but the global router takes from it only the tracks under the supply straps.
+  # A wire must keep 1.64 um from a strap, so blockages of that width go beside every strap while
+  # global routing runs and are removed before detailed routing (remove_strap_blockages).
+  # The routed stage's guides take top_adjustment off TopMetal1 as well. Over covariance bank 3,
+  # TopMetal1 is the only upright layer; between the straps at x 200.2 and 222.2 um five of its
+  # tracks keep the spacing, and r25's layout had 10 crossing nets in every 50 um from x 0 to
+  # 350 um. The routed rounds of r25 and of trial r26p left shorts on TopMetal1 at x 208 um there
+  # that the window clearing did not remove. With 0.25, the clearing of trial r26q took the global
+  # router's TopMetal1 resource from 95,481 to 61,034 and its TopMetal1 demand from 1,105 to 860,
+  # and left no marker.
+  if {$top_adjustment > 0} {
+    set_global_routing_layer_adjustment TopMetal1 $top_adjustment
+  }
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal1]
   set spacing [ord::microns_to_dbu 1.64]
@@ -956,7 +966,7 @@ proc clear_route_markers {stage report rounds} {
       }
     }
     puts "route markers round $round: [llength $boxes] markers in [llength $windows] windows, wires taken out $taken"
-    global_route_settings
+    global_route_settings $::env(ECO_TOP_ADJUSTMENT)
     global_route -allow_congestion
     remove_strap_blockages
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -13,7 +13,7 @@ set_thread_count $::env(THREADS)
 set unwired [unwired_signal_nets]
 puts "signal nets without a wire: $unwired"
 if {$unwired > 0} {
-  global_route_settings
+  global_route_settings $::env(ECO_TOP_ADJUSTMENT)
   global_route -allow_congestion
   remove_strap_blockages
 
