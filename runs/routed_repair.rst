@@ -813,3 +813,119 @@ and slack (hold -0.126 ns at fast in func, capture and shift on
   nets routed again came out shorter than routed before, as in r24's hold
   miss, so the clearing needs a check and repair round after it, as the
   routed repair rounds have.
+
+Run r26 and trial r26p: hold against the data nets' estimates, a third round
+-----------------------------------------------------------------------------
+
+Cause of trial r25h's hold miss, read with OpenSTA on r25's and r25h's final
+layouts and their extraction: the window clearing laid ``fanout14816``'s net
+again at 0.053 pF instead of a detoured 0.189 pF, and
+``u_covariance.sign_i[2]`` to ``parked_i[2][25]`` went from +0.116 ns to
+-0.126 ns at fast; the clock tree's nets, which the clearing leaves, kept
+their delays. With every data net estimated from placement and the clock nets
+extracted, r25's own layout reads -0.120 ns on 3 endpoints at fast (setup
+-0.234 ns at slow), r25h's -0.126 ns.
+
+f9a8154 changes the routed rounds so:
+
+- a func session of ``hold_test.tcl`` joins the test-mode sessions of each
+  round; on the routed database every such session repairs hold against the
+  extraction and then against the data nets' placement estimates with the
+  clock nets extracted (``repair_hold_as_rerouted``, margin 0.02 ns), so
+  that a hold path stays met whichever way its nets are routed again;
+- the single-net estimate invalidates the timer's delays (it kept them);
+- a third round extracts the second round's routing and mends it; a round
+  with no net to route skips routing and takes the markers of the last
+  routing before it.
+
+Run r26 (``make signoff THREADS=8 RECORD=1`` in a clean checkout at f9a8154)
+was stopped in its first routed round, since it could not end within the
+session: up to there its figures were r25's to the digit (the routed
+database's marker report is byte for byte r25's, and every session of the
+first round reads as trial r26p's below). Trial r26p ran f9a8154's three
+routed rounds on a copy of r25's routed database at 8 threads, by a script
+that calls the rounds' sessions as make does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (trial r26p)
+     - setup, slow, ns (endpoints)
+     - hold, fast, ns (endpoints)
+     - what it did
+   * - round 1, extracted
+     - -1.489 (294)
+     - -0.217 (42)
+     - as r25
+   * - round 1, func repair, changed nets estimated
+     - -0.014 (1)
+     - +0.039
+     - as r25: 102 buffers for slew and capacitance, 47 and 47 for setup,
+       134 hold buffers; 483 cells changed, 702 nets unrouted
+   * - round 1, func hold session
+     - -0.036 (1)
+     - -0.012 (1) before, +0.023 after
+     - 4 hold buffers against the extraction; against the data nets'
+       estimates -0.146 ns on 7 endpoints, 6 hold buffers
+   * - round 1, capture and shift
+     -
+     - capture -0.270 before, +0.098 after
+     - 178 and 1 hold buffers (legalization moved one cell 175.7 um, as in r25)
+   * - round 1, routing and antenna rounds
+     -
+     -
+     - 1,382 nets routed, no marker; antenna rounds of 42, 11 and 3 nets;
+       the first round's routing left 2 markers on TopMetal1 over
+       covariance bank 3, which two window clearings of 1,013 nets left as
+       they were; 4 antenna nets after the third round
+   * - round 2, extracted
+     - -0.246 (45)
+     - +0.042 (0)
+     - hold held once routed and cleared (r25's second round read +0.039
+       and r25h -0.126 ns after its clearing)
+   * - round 2, func repair, changed nets estimated
+     - +0.043 (0)
+     - +0.069
+     - 9 buffers for slew and capacitance, 33 and 33 for setup, 1 hold
+       buffer; 80 cells changed, 100 nets unrouted; no hold buffer in the
+       func and shift sessions, 11 in capture
+
+Both markers of the first round lay on TopMetal1 over covariance bank 3,
+where r25's lay: a short between ``net20321`` and
+``u_covariance.bank_register[15]`` from (207.98, 370.46) to (209.14,
+425.86) um and a spacing miss between ``net9663`` and the same net. Two
+window clearings in the first round's antenna rounds (1,013 nets each)
+and one in the second round's (1,175 nets) left the same two.
+
+Why they stay (read on r25's final layout, which has its shorts at the
+same place): over the memory, whose abstract obstructs Metal1 to Metal4,
+TopMetal1 is the only upright layer. Its tracks lie 3.28 um apart, and
+between the supply straps at x 197.0 to 200.2 and 222.2 to 225.4 um five of
+them keep the 1.64 um spacing to the straps. Counting the nets whose
+TopMetal1 wire spans the bank, 114 cross it; in every 50 um from x 0 to
+350 um there are 10 (x 350 to 800 um: 3 to 7). The crossing nets are bank
+3's own pin nets, whose pins face south while the buffers and registers on
+them stand north of the bank (for example ``net20323`` from the pin at
+(148, 368) um to ``load_slew20324`` at (152, 508) um), and hold-buffer
+chains from the channel between banks 2 and 3 to the north side. The
+global router counts the stage's own wires against its resources and
+found no overflow on the clearings' nets (1,013 nets, TopMetal1 demand
+1,105 of 95,481, run with ``-verbose`` in trial r26q), so it put the
+cleared nets back into the full columns.
+
+Trial r26q: TopMetal1 adjustment in the clearing
+------------------------------------------------
+
+The window clearing of the first round's two markers, on a copy of trial
+r26p's ``8_eco.odb`` with its last marker report, 6 threads, with the
+stage's global-route settings and a layer adjustment of 0.25 on TopMetal1
+(and no overflow allowance, which it did not need): the global router's
+TopMetal1 resource fell from 95,481 to 61,034 and its TopMetal1 demand
+from 1,105 to 860; detailed routing of the 1,013 nets went from 55
+markers in its third iteration (none on TopMetal1) to none. Without the
+adjustment (the same script, stopped in detailed routing once its global
+route had shown no overflow) the stage had left both markers in r26p.
+5cbde4e sets that adjustment (``ECO_TOP_ADJUSTMENT``) for every global route
+of the routed stage, the routing of the changed nets and the clearings; the
+global-route stage keeps none, since the routed database has had no marker
+in r24, r25 and r26.

@@ -330,6 +330,17 @@ Instances count every placed instance, macros included.
      - 1,577,440 (sign-off ``cell_area_um2``)
      - not recorded
      - two routed repair rounds, unchanged cells locked in the routed legalizations, unwired nets estimated in the test-mode sessions, 0.04 ns setup margin in the routed repair (c9dfa2e to a13d70f); marker clearing stops without progress (8c7478f)
+   * - r26
+     - ``make signoff THREADS=8 RECORD=1`` in a clean checkout at f9a8154
+     - stopped in the first routed round's antenna routing, for lack of time in the session
+     - as r25 up to the first routed round (the routed database's marker report byte for byte r25's); trial r26p on r25's routed database: -0.014 after the first round (estimated), -0.246 once routed, +0.043 after the second round (estimated)
+     - as r25 up to there
+     - trial r26p: +0.039 fast after the first round's repair (estimated), +0.042 once routed and cleared
+     - 0, without the overflow allowance
+     - routed database 0 markers; trial r26p: the first round ended at 2 shorts on TopMetal1 over covariance bank 3, which window clearing left; trial r26q cleared them with the TopMetal1 adjustment of 5cbde4e
+     - not reached
+     - not reached
+     - hold repaired against the data nets' estimates too, a func hold session, a third routed round (f9a8154)
 
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
@@ -404,6 +415,13 @@ database, and sign-off is the ``slack`` check.
      - -1.489, -0.014; second round -0.327, +0.043
      - -0.112
      - -0.112
+   * - r26 (stopped), trial r26p
+     - -0.313
+     - -1.283, -0.008
+     - -1.754, -0.344
+     - -1.489, -0.014; second round -0.246, +0.043 (trial r26p)
+     - not reached
+     - not reached
 
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
@@ -424,6 +442,16 @@ from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, ``r25_worst_paths.t
 and ``scripts/layout_picture.py``, the commands of ``make picture``, by unit)
 from r25. ``memory_outputs.rst`` gives the memory
 output buffers.
+
+Run r26 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout at
+f9a8154 with ``build/`` empty, 8 threads, taking in no commit. Synthesis to
+the routed database took 1 h 25 min, with trial r26p running beside it; the routed
+database's marker report is byte for byte r25's, and the first routed
+round's four repair sessions gave trial r26p's figures to the digit. It was
+stopped in the first round's antenna routing, since its three routed rounds
+and the sign-off could not end within the session; trial r26p, about 80 minutes
+ahead of it on a copy of r25's routed database, stands for its routed stage
+(``routed_repair.rst``, Run r26 and trial r26p).
 
 Run r25 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout started
 at c9dfa2e with ``build/`` empty. While it ran, three commits were pulled

@@ -41,6 +41,21 @@ result: 1,206 nets, then no marker; one antenna round of 10 nets, then no
 marker and no antenna net (`runs/routed_repair.rst`, Trial r25h; no clean
 run and no full sign-off of it yet).
 
+Since then the routed stage (f9a8154) repairs hold in every round against
+the data nets' placement estimates as well as against the extraction, so
+that a path stays met when the marker clearing lays its nets again (the
+cause of r25h's hold miss), and runs a third round. Run r26, a clean
+`make signoff THREADS=8 RECORD=1` at f9a8154, was stopped in its first
+routed round for lack of time; up to there it gave r25's figures to the
+digit. Trial r26p ran f9a8154's routed rounds on a copy of r25's routed
+database: hold stayed met once routed and cleared (+0.042 ns at fast), but
+2 shorts on TopMetal1 over covariance bank 3 at x 208 um outlasted every
+window clearing. Over that bank TopMetal1 is the only upright layer, and
+its usable tracks in the bank's west half were all taken by crossing nets;
+5cbde4e takes 0.25 off TopMetal1 in the routed stage's guides, which
+cleared both in trial r26q (`runs/routed_repair.rst`). Neither commit has
+yet been laid out by a clean run or signed off.
+
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
@@ -117,9 +132,10 @@ extraction, repair and routing, and locks the cells that a repair left
 (`runs/routed_repair.rst`, sections on r24's hold miss and Run r25). The
 markers come from the routings of the antenna rounds and from routing only
 the marked nets again; 76939ab routes every net near the markers again
-instead, which trial r25h ran on r25's second-round result (no marker
-left, hold at fast -0.126 ns on 2 endpoints after it, so that step still
-needs a repair round after it; not laid out by a clean run). Detailed
+instead, f9a8154 repairs hold against the data nets' estimates so that such
+a clearing keeps hold met, and 5cbde4e keeps the routed stage's guides
+within the TopMetal1 tracks over covariance bank 3 that the detailed router
+can use (trials r25h, r26p and r26q; not laid out by a clean run). Detailed
 routing starts whatever the timing at global route (-0.344 ns setup and
 -0.154 ns hold at fast after its repair in r24 and r25), which the closure
 plan wants at 0 or better in every mode and corner first; this is not built
@@ -151,8 +167,8 @@ start, it runs the sign-off groups lock, design, bench, coverage and mutants
 on the RTL and the four-state simulation of the RTL, since synthesis keeps
 one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
-`N passed, N failed`. A CI dry run at a13d70f (the RTL of r24, the flow since) took
-21 minutes at 4 threads and passed 8 of 8 steps. CI stops at
+`N passed, N failed`. A CI dry run at f9a8154 (the RTL of r24, the flow since) took
+24 minutes at 4 threads, beside two layout runs, and passed 8 of 8 steps. CI stops at
 placement, since the layout to GDS takes over two hours at 8 threads (r24:
 synthesis to the routed database in 1 h 24 min, the routed repair, its
 routing and the antenna rounds 44 minutes, the final stage and GDS 3
