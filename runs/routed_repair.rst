@@ -901,9 +901,9 @@ Why they stay (read on r25's final layout, which has its shorts at the
 same place): over the memory, whose abstract obstructs Metal1 to Metal4,
 TopMetal1 is the only upright layer. Its tracks lie 3.28 um apart, and
 between the supply straps at x 197.0 to 200.2 and 222.2 to 225.4 um five of
-them keep the 1.64 um spacing to the straps. Counting the nets whose
-TopMetal1 wire spans the bank, 114 cross it; in every 50 um from x 0 to
-350 um there are 10 (x 350 to 800 um: 3 to 7). The crossing nets are bank
+them keep the 1.64 um spacing to the straps. Counting the nets with an upright TopMetal1
+wire over the bank, 114 cross it; in every 50 um from x 0 to 350 um there
+are 10 (x 350 to 800 um: 3 to 7). The crossing nets are bank
 3's own pin nets, whose pins face south while the buffers and registers on
 them stand north of the bank (for example ``net20323`` from the pin at
 (148, 368) um to ``load_slew20324`` at (152, 508) um), and hold-buffer
@@ -927,5 +927,5 @@ adjustment (the same script, stopped in detailed routing once its global
 route had shown no overflow) the stage had left both markers in r26p.
 5cbde4e sets that adjustment (``ECO_TOP_ADJUSTMENT``) for every global route
 of the routed stage, the routing of the changed nets and the clearings; the
-global-route stage keeps none, since the routed database has had no marker
-in r24, r25 and r26.
+global-route stage keeps none, since the routed database had no marker in
+r25 and r26.
