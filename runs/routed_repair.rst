@@ -929,3 +929,66 @@ route had shown no overflow) the stage had left both markers in r26p.
 of the routed stage, the routing of the changed nets and the clearings; the
 global-route stage keeps none, since the routed database had no marker in
 r25 and r26.
+
+Trial r26s: a routed round of 5cbde4e after the clearing
+--------------------------------------------------------
+
+One round of 5cbde4e's routed stage (``eco.tcl``, the func, capture and
+shift hold sessions, ``eco_route.tcl``), 6 threads, on trial r26q's result
+(r26p's first round with its markers cleared under the TopMetal1
+adjustment, 12 antenna nets as routed); then ``final.tcl``, the GDS, and a
+sign-off run of routing, lvs, antenna, slack, electrical and clocks alone
+(``--only``; drc left out for time). It stands for a second round of the
+flow after a first round that ended without markers; the flow's own first
+round and third round at 5cbde4e have not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (trial r26s)
+     - setup, slow, ns (endpoints)
+     - hold, fast, ns (endpoints)
+     - what it did
+   * - extracted (after r26q's clearing of 1,013 nets)
+     - -0.246 (45)
+     - +0.049 (0)
+     - the clearing kept hold met; 23 diodes on the 12 antenna nets
+   * - func repair, changed nets estimated
+     - +0.043 (0)
+     - +0.069
+     - 9 buffers for slew and capacitance, 33 and 33 for setup, 2 hold
+       buffers; 102 cells changed (largest move 15.0 um), 105 nets unrouted
+   * - func, capture and shift hold sessions
+     -
+     - +0.069 func, +0.100 capture and shift after
+     - 1 and 16 hold buffers, none in shift
+   * - routing and antenna rounds
+     -
+     -
+     - 198 nets routed, no marker; antenna rounds of 3 nets (13 diodes),
+       then none; no marker left
+   * - final, extracted (``9_final.odb``)
+     - -0.114 (2), TNS -0.12
+     - +0.098 (slow +0.205)
+     - no router marker, no antenna net
+
+Sign-off of r26s (``signoff run signoff/dfa.toml --only
+routing,lvs,antenna,slack,electrical,clocks -j 8``): antenna pass;
+electrical pass (no pin over a slew, capacitance or fanout limit); slack
+62 of 63 items, every hold, recovery and removal item met in func, capture
+and shift at every corner, setup -0.114 ns at slow in func on 2 endpoints,
+``u_eigen.u_angle.b_lower[1]`` to ``partial_upper_lower[17]`` as in r25:
+the last gate, ``_206007_`` (``sg13g2_xnor2_1``) at (421.4, 729.5) um,
+drives its only load, the register at (946.6, 725.8) um, over 542 um of
+wire (134 fF, 1.72 ns of slew, 1.41 ns of delay). Each round's repair
+meets the path on its estimates (+0.043 ns) and the routing of the changed
+nets misses it again; the cause, a gate placed 525 um from the register it
+alone feeds, is not yet mended.
+clocks pass (18 of 18); routing: every item passes (no router marker),
+and the check fails only on the pending row ``dfa:routing``, which had
+nothing left to hold; the row stays until a clean run lays out the same.
+lvs: 12 of 13 items pass (the memories as the kit's black boxes), and it
+fails only on the pending row ``dfa:lvs``, which had nothing left to hold.
+The run ends SIGNOFF FAIL with 3 passed (antenna, electrical, clocks),
+routing and lvs failed on their pending rows, slack open; drc and the other
+groups were not run. r26s is a trial on a database that no clean run made.

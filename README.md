@@ -53,8 +53,14 @@ database: hold stayed met once routed and cleared (+0.042 ns at fast), but
 window clearing. Over that bank TopMetal1 is the only upright layer, and
 its usable tracks in the bank's west half were all taken by crossing nets;
 5cbde4e takes 0.25 off TopMetal1 in the routed stage's guides, which
-cleared both in trial r26q (`runs/routed_repair.rst`). Neither commit has
-yet been laid out by a clean run or signed off.
+cleared both in trial r26q. One routed round of 5cbde4e on that result
+(trial r26s) routed with no marker and no antenna net, and a sign-off run
+of routing, lvs, antenna, slack, electrical and clocks on it (drc not run)
+found no router marker, no LVS difference, hold met in every mode and
+corner, no pin over a limit, and setup -0.114 ns on 2 endpoints at slow: the
+angle unit's `_206007_` drives its one register 525 um away over 542 um of
+wire (`runs/routed_repair.rst`). Neither commit has yet been laid out by a
+clean run or signed off in full.
 
 ## Targets and measured results
 
