@@ -895,7 +895,9 @@ where r25's lay: a short between ``net20321`` and
 ``u_covariance.bank_register[15]`` from (207.98, 370.46) to (209.14,
 425.86) um and a spacing miss between ``net9663`` and the same net. Two
 window clearings in the first round's antenna rounds (1,013 nets each)
-and one in the second round's (1,175 nets) left the same two.
+and one in the second round's (1,175 nets) left the same two. Trial r26p was
+stopped in the second round's antenna rounds, for the session's time; its
+third round did not run.
 
 Why they stay (read on r25's final layout, which has its shorts at the
 same place): over the memory, whose abstract obstructs Metal1 to Metal4,
