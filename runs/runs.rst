@@ -353,6 +353,17 @@ Instances count every placed instance, macros included.
      - not reached
      - slow stages buffered in each routed round (3c41b66); converged rounds change nothing (a67fd10); the router's pin access kept within a routed session (9180254, not in r27)
 
+   * - r28
+     - ``make signoff THREADS=14 RECORD=1`` in a clean checkout at c0c8608 (empty pending list), taking in no commit
+     - final database, GDS, views, sign-off and the project's own checks, all by ``make signoff``: SIGNOFF PASS, 29 passed; 8 of 8 make steps
+     - -0.313 placed, -0.008 after the tree's repair, -1.754 at global route and -0.344 after its repair, -1.489 routed and extracted, +0.045 after the first routed round (estimated), -0.213 once routed, +0.040 after the second (estimated), -0.012 once routed, +0.044 after the third (estimated), +0.036 once routed; the fourth round converged; +0.036 final and at sign-off
+     - -0.01 after the tree's repair, -46.56 and -1.60 at global route, -128.38 routed, -4.99 and -0.03 as routed after the first and second rounds, 0.00 final
+     - at global route -0.110 slow, -0.154 fast (5 endpoints); fast +0.023 after the first round, +0.068 once the second was routed, +0.100 after the third; final +0.209 slow, +0.100 fast (sign-off +0.100 in func, capture and shift)
+     - 0, without the overflow allowance
+     - 0 markers after every routing of the four rounds; antenna rounds 44, 3, 0 nets in the first round, 5, 0 in the second, 1, 0 in the third; sign-off ``routing``, ``lvs``, ``drc`` (the kit's main rules) and ``antenna`` pass
+     - 1,580,048 (sign-off ``cell_area_um2``)
+     - 98,400 placed cells (sign-off)
+     - slow stages from 0.8 ns of edge, a fourth routed round, converged from setup 0 as extracted (8217dcd); 14 threads
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after
@@ -441,6 +452,13 @@ database, and sign-off is the ``slack`` check.
      - -0.019 (trial r27t)
      - -0.019 (trial r27t, sign-off run with ``--only``); +0.057 after a fourth round (trial r27u, sign-off run with ``--only``: routing, lvs, drc, antenna, slack, electrical and clocks pass)
 
+   * - r28
+     - -0.313
+     - -1.283, -0.008
+     - -1.754, -0.344
+     - -1.489, +0.045; second round -0.213, +0.040; third round -0.012, +0.044; fourth round +0.036, converged
+     - +0.036
+     - +0.036 (SIGNOFF PASS)
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
 adders, fanout trees and product stages), ``yosys_reading.rst`` (the bench
@@ -458,10 +476,21 @@ GDS, no marker left) from r17, and ``r20_worst_paths.txt`` (written by
 from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, ``r25_worst_paths.txt`` from r25's, and
 ``final.png`` and ``final_small.png`` (drawn by ``scripts/layout_boxes.tcl``
 and ``scripts/layout_picture.py``, the commands of ``make picture``, by unit)
-from r25, and ``r27t_worst_paths.txt`` and ``r27t_final.png`` (drawn the same
+from r28 (r25's until r28 replaced them), and ``r27t_worst_paths.txt`` and ``r27t_final.png`` (drawn the same
 way, 900 pixels wide) from trial r27t's layout and its sign-off run with
-``--only``, and ``r27u_worst_paths.txt`` from trial r27u's. ``memory_outputs.rst`` gives the memory
+``--only``, and ``r27u_worst_paths.txt`` from trial r27u's, and ``r28_worst_paths.txt`` from run r28's sign-off run. ``memory_outputs.rst`` gives the memory
 output buffers.
+
+Run r28 is ``make signoff THREADS=14 RECORD=1`` in a clean checkout at
+c0c8608 with ``build/`` empty and the pending list empty, 14 threads, taking
+in no commit. It ended ``SIGNOFF PASS dfa: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`` and make's eight steps passed, in
+4 h 4 min: synthesis to the routed database 1 h 11 min, the four routed
+rounds 46, 34, 34 and 10 minutes, the final stage and GDS 3 minutes, views,
+the sign-off run and the project's own checks 46 minutes. Its figures up to
+the routed database equal r24's and r25's to the digit, though r25 ran at 8
+threads. The routed rounds are in ``routed_repair.rst`` (Run r28). ``final.png``
+and ``final_small.png`` were drawn from its final database by ``make picture``.
 
 Run r27 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout at
 ab2f0ce with ``build/`` empty and the pending list empty, 8 threads. Synthesis

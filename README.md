@@ -10,120 +10,83 @@ stages. It is one flat level in IHP SG13G2 at 115 MHz, with ten SRAM macros.
 Its window is rebanked onto four single-port 512x32 macros, because the memory
 release withdrew the single-port 512x64.
 
-![final layout, run r25](runs/final_small.png)
+![final layout, run r28](runs/final_small.png)
 
-Final layout of run r25 by unit, routing left out (`runs/final.png`, drawn by
+Final layout of run r28 by unit, routing left out (`runs/final.png`, drawn by
 the commands of `make picture`): memories blue, covariance orange,
 eigensolver green, beamformer violet, correlator yellow, capture and window
 light blue, result teal, control grey, clock tree black, pass-through stages
 red. Window banks along the north edge, covariance banks south-west,
 matrices A and V south-east.
 
-The block is **not signed off**. Run r25 built the layout from a clean
-checkout by `make signoff THREADS=8 RECORD=1` with the RTL of r24 and the
-flow of a13d70f (8c7478f for the second routed round's routing); its
-sign-off run was started by hand with `--record` on the final layout, since
-make's sign-off step began to build the placement again after a commit had
-been pulled into the running checkout (`runs/runs.rst`, Run r25). The routed
-stage of r25 ran two rounds of extraction, repair and routing of the changed
-nets, with the cells that a repair left locked in place. Against r24, setup
-at slow went from -0.275 ns (53 endpoints) to -0.112 ns on 1 endpoint (a
-long net in the angle unit), hold is met in func, capture and shift at every
-corner (r24: -0.162 ns in func, -0.263 ns on `scan_in[0]`), and no pin is
-over a slew, capacitance or fanout limit (r24: 5 slew, 2 capacitance). What
-fails is routing: the routings of the antenna rounds left shorts over
-covariance bank 3, where nets cross the memory on Metal4 to TopMetal1, and
-routing only the marked nets again made them more (7 to 42 in the first
-round, 63 at the end). The sign-off run on r25's layout ends SIGNOFF FAIL: 24 checks passed; `drc` fails at those shorts (Metal5, TopVia1 and TopMetal1 spacing) and `electrical` only on its pending row, which had nothing left to hold; `routing`, `lvs` and `slack` are open on their rows. Since r25, 76939ab clears markers by
-window: every signal net with a pin within 80 um of the markers is routed
-again from new guides. Trial r25h ran that on a copy of r25's second-round
-result: 1,206 nets, then no marker; one antenna round of 10 nets, then no
-marker and no antenna net (`runs/routed_repair.rst`, Trial r25h; no clean
-run and no full sign-off of it yet).
+The block is **signed off**. Run r28, `make signoff THREADS=14 RECORD=1` in
+a clean checkout at c0c8608 with `build/` empty and the pending list empty,
+taking in no commit, ended `SIGNOFF PASS dfa: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record`, and make's eight steps (views,
+the sign-off run, the macro, floorplan and clock checks, the scan shift
+simulation on the final netlist and both four-state simulations) passed, 8
+of 8, in 4 h 4 min. Setup at slow in func is +0.036 ns
+(`u_eigen.u_angle.y_shift_low_inverse[1]` to `u_eigen.u_angle.x[31]`), hold
++0.100 ns at fast in func, capture and shift, no router marker, no antenna
+net, no LVS difference, no pin over a Liberty limit, and the kit's main DRC
+rules pass (its extra rules and density are not run: see the table). Its
+figures are in `runs/signoff.csv`, its worst paths in
+`runs/r28_worst_paths.txt`, the picture above is its layout, and the run is
+recorded in `runs/runs.rst` (Run r28) and `runs/routed_repair.rst` (Run r28).
 
-Since then the routed stage (f9a8154) repairs hold in every round against
-the data nets' placement estimates as well as against the extraction, so
-that a path stays met when the marker clearing lays its nets again (the
-cause of r25h's hold miss), and runs a third round. Run r26, a clean
-`make signoff THREADS=8 RECORD=1` at f9a8154, was stopped in its first
-routed round for lack of time; up to there it gave r25's figures to the
-digit. Trial r26p ran f9a8154's routed rounds on a copy of r25's routed
-database: hold stayed met once routed and cleared (+0.042 ns at fast), but
-2 shorts on TopMetal1 over covariance bank 3 at x 208 um outlasted every
-window clearing. Over that bank TopMetal1 is the only upright layer, and
-its usable tracks in the bank's west half were all taken by crossing nets;
-5cbde4e takes 0.25 off TopMetal1 in the routed stage's guides, which
-cleared both in trial r26q. One routed round of 5cbde4e on that result
-(trial r26s) routed with no marker and no antenna net, and a sign-off run
-of routing, lvs, antenna, slack, electrical and clocks on it (drc not run)
-found no router marker, no LVS difference, hold met in every mode and
-corner, no pin over a limit, and setup -0.114 ns on 2 endpoints at slow: the
-angle unit's `_206007_` drives its one register 525 um away over 542 um of
-wire (`runs/routed_repair.rst`). Neither commit has yet been laid out by a
-clean run or signed off in full.
-
-Since then each routed round gives logic gates that drive a slow edge on a
-path near its setup limit a buffer beside them (3c41b66), a round whose
-input already meets changes nothing (a67fd10), the routed stage keeps the
-router's pin access within a session (9180254), and there are four rounds
-with slow stages counted from 0.8 ns of edge (8217dcd). Trial r27t ran
-3c41b66's three routed rounds on a copy of r25's routed database (which a
-clean run rebuilds to the byte, run r27): every routing ended with no
-marker and no antenna net, and a sign-off run of routing, lvs, drc,
-antenna, electrical, clocks and slack on its layout (`--only`) passed all
-but slack, at -0.019 ns on 1 endpoint, whose last gate had a 0.999 ns edge,
-just under the 1.0 ns bound of that commit. It is the first layout of the
-block that passes routing, lvs and drc. A fourth round at the 0.8 ns bound
-on r27t's result (trial r27u) buffered 7 such gates and ended at +0.057 ns
-setup and +0.101 ns hold as the flow extracts it, with no marker and no
-antenna net; a sign-off run of the same seven groups on that layout
-(`--only`) passed all seven, setup +0.057 ns at slow and hold +0.101 ns at
-fast in every mode (SIGNOFF PARTIAL, 7 passed). r27u is a trial on a
-database that no clean run made, and the other sign-off groups were not run
-on it. Run r27, a clean `make signoff` at ab2f0ce, was
-stopped in its first routed round: by r27t's pace a clean run takes about
-6 hours, which a session cannot hold (`runs/runs.rst`, Run r27;
-`runs/routed_repair.rst`, Slow stages and the converged round).
+How it closed: from r17's SIGNOFF OPEN, the covariance pair registers and
+the staged core reset (the specification's RTL freeze section, rows C1 to C6
+of `doc/design_review.rst`), the global router's capacity over the memories,
+hold repair in every mode before routing, and a routed stage of up to four
+rounds of extraction, repair and routing of the changed nets only. Each
+round repairs hold against the data nets' placement estimates as well as
+against the extraction (f9a8154), clears router markers by routing every
+net near them again (76939ab), keeps its guides within the TopMetal1 tracks
+over covariance bank 3 that the detailed router can use (5cbde4e), gives
+each logic gate that drives an edge slower than 0.8 ns on a path within
+0.2 ns of its setup limit a buffer beside it (3c41b66, 8217dcd), keeps the
+router's pin access within a session (9180254), and changes nothing once
+its input meets (a67fd10). In r28 the routed database read -1.489 ns; the
+rounds read -0.213, -0.012 and +0.036 ns as routed and extracted, and the
+fourth found nothing to do (`runs/routed_repair.rst`, Run r28).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Placed setup at slow_1p08V_125C, 5% OCV, 0.26 ns uncertainty, ideal clocks | no worse than -0.43 ns | WNS -0.27 ns, TNS -0.68 ns, 7 endpoints (r10p); -0.180 ns, 9 endpoints (r23); -0.313 ns, 7 endpoints, at the placement stage's last repair (r24) | r10p, fafb5c4; r23, b8ad610; r24, c82be20 |
-| Setup after the clock tree, propagated clocks | slack >= 0 | -0.008 ns after its repair, 2 endpoints, TNS -0.01 ns (r23: -0.241 ns) | r24, c82be20 |
-| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.025 ns in func after its repair | r24 |
-| Setup and hold at global route | slack >= 0 | setup -1.754 ns before and -0.344 ns after the stage's repair (12 endpoints; r23: -1.155 and -0.272 ns), hold -0.110 ns slow, -0.154 ns fast (5 endpoints); detailed routing is not held back on these figures | r24 |
-| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | -0.112 ns, 1 of 21,588 endpoints (`u_eigen.u_angle.b_lower[1]` to `partial_upper_lower[17]`, its last net 0.134 pF at 1.72 ns of slew); r24: -0.275 ns, 53 endpoints; pclk met | r25, a13d70f |
-| Routed hold, fast, every mode | >= 0 | met in func, capture and shift at slow, typical and fast (flow report +0.099 ns at fast in func); r24: -0.162 ns in func, -0.263 ns in capture and shift | r25 |
-| Removal in every mode | >= 0 | met in every mode and corner (sign-off `slack`) | r25 |
-| Detailed routing (sign-off `routing`) | no marker | open: shorts and spacing between `net21063`, `u_covariance.pair_i[1][15]` and `u_eigen.store_data[7]` on Metal5, TopVia1 and TopMetal1 at about (208, 368 to 415) um over covariance bank 3, where the router ended at 63 markers after the antenna rounds and the marker clearing (r24: 1 short) | r25 |
-| Antenna | no violation | none: 20 nets as first routed; the antenna rounds found 40, then 2, then 0 nets in the first routed round and 2, then 0 in the second | r25 |
-| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | pass; 73.1 mW from the workload, fed at the assumed chip-grid crossings | r25 |
-| Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 9,719 registers, with 1,002 of 34,810 compare points on random cycles | r24 |
-| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | pass | r25 |
-| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | met in every mode and corner, every port buffered; the check fails only on its pending row, which had nothing left to hold (r24: 5 slew and 2 capacitance pins at slow) | r25 |
-| LVS | clean | open: 1 short, `u_eigen.store_data[7]` with `u_covariance.pair_i[1][15]` and `net21063`, the routing shorts; every other item passes | r25 |
-| DRC | clean | fails on the kit's main rules only at the routing shorts: M5.b (2), TM1.b (2), TV1.b (1), at about (208, 368 to 415) um; the extra rules are left out, as a release leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked | r25 |
-| Global-route overflow | 0 | 0 without the overflow allowance | r24 |
-| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline), pins, layers and chains, the clock check at slow, typical and fast (no register on a branch net, least memory lead 0.528 ns at slow and 0.245 ns at fast), both four-state simulations and the scan shift simulation on the final netlist pass; `make signoff` ends 7 passed, 1 failed, the failed step being the sign-off run | r24; not run for r25 (runs/runs.rst, Run r25) |
-| Size | about 33,000 placed instances (estimate) | 74,044 logic cells, 152,402 synthesized cells with buffers and ties, 98,087 placed cells (sign-off) | r24 |
-| Synthesized logic cells (sign-off `size`) | at most 99,000 | 74,044 | r24 |
-| Macros | at most 10, none withdrawn | 10, none withdrawn | r24 |
-| Outline | die at most 3,832,900 um2 | die 2,762.88 x 1,387.26 um (3,832,830 um2) around a 2,743.68 x 1,372.14 um core, fixed since bfe3b5b | r24 |
-| One sweep of 120 rotations | at most 16,000 cycles | 15,000 (`FIGURE sweep_cycles`) | r24 |
-| One verification pass | at most 4,096 cycles | 4,096 (`FIGURE pass_cycles`) | r24 |
-| Bench against the model | every beat equal | 12 of 12 runs pass | r24 |
-| Coverage (sign-off `coverage`) | 90% of lines and branches | 99.87% and 99.84% | r24 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 14 of 20, each survivor with its reason (`doc/verification.rst`) | r24 |
-| Scan | 8 chains, balanced within one flop | 8 chains of 1,289 or 1,290 flops, pass-through left out, each end gated by `test_mode`, each `scan_out` buffered, shift and capture simulated on the final netlist | r24 |
-| Memory clocks | balanced with their registers | fed 0.528 ns or more ahead of their read registers at slow and 0.245 ns or more at fast, inside the bands derived from the memories' hold | r24 |
+| Setup after the clock tree, propagated clocks | slack >= 0 | -0.008 ns after its repair, 2 endpoints, TNS -0.01 ns (r23: -0.241 ns) | r24, c82be20; r28 the same to the digit |
+| Hold after the clock tree, slow and fast | >= 0 | +0.052 ns and +0.025 ns in func after its repair | r24; r28 the same |
+| Setup and hold at global route | slack >= 0 | not met: setup -1.754 ns before and -0.344 ns after the stage's repair (12 endpoints; r23: -1.155 and -0.272 ns), hold -0.110 ns slow, -0.154 ns fast (5 endpoints); detailed routing is not held back on these figures, and the routed rounds close them | r24; r28 the same |
+| Routed setup, slow, func, extracted (sign-off `slack`) | slack >= 0 | +0.036 ns (`u_eigen.u_angle.y_shift_low_inverse[1]` to `u_eigen.u_angle.x[31]`), 0 of 78,928 timed endpoints failing; recovery +0.325 ns; pclk met; r25: -0.112 ns on 1 endpoint | r28, c0c8608 |
+| Routed hold, fast, every mode | >= 0 | +0.100 ns at fast in func, capture and shift (`u_covariance.parked_i[0][24]` to bank 0 `A_DIN[24]`), +0.209 ns at slow; met at typical | r28 |
+| Removal in every mode | >= 0 | met in every mode and corner (sign-off `slack`; +1.313 ns at slow in func) | r28 |
+| Detailed routing (sign-off `routing`) | no marker | pass: 0 markers after every routing of the four rounds, 0 opens of 98,502 signal nets, 0 shorts; the sign-off notes that the router's checker skips some LEF58_ENCLOSURE rules (r25: 63 markers over covariance bank 3) | r28 |
+| Antenna | no violation | none (sign-off `antenna`): 20 nets as first routed; antenna rounds of 44, 3, 0 nets in the first routed round, 5, 0 in the second, 1, 0 in the third. The memories' LEFs carry no antenna values, so nets into them are not judged by this check; the kit's stricter antenna deck was not run on the GDS | r28 |
+| Power and static IR drop (sign-off `power`, `ir`) | drop at most 3% | pass; 73.12 mW from the workload at typical; static drop 0.083% (0.99 mV) on VSS and 0.074% on VDD, fed at the assumed chip-grid crossings | r28 |
+| Gate-level bench, equivalence, structure, crossings, register comparison (sign-off) | pass | pass; `rtl` proves every output, clock, reset and macro input and 9,719 of 10,721 registers, with 1,002 of 34,810 compare points on 20,000 random cycles, not a full proof | r28 |
+| Clocks (sign-off `clocks`) | port registers within 0.5 ns of the mean, clock slew 150 ps | pass: clk port registers within 0.124 ns at slow in func, pclk within 0.024 ns; clock slew 63.2 ps at typical | r28 |
+| Slew, capacitance and fanout (sign-off `electrical`) | within the Liberty limits | met in every mode and corner: worst slew bank 1 `A_DIN[52]` 0.582 of 0.595 ns at slow, worst capacitance 292 of 300 fF, fanout 8 of 8 | r28 |
+| LVS | clean | pass, 12 of 12 items; the memories are the kit's black boxes, not checked inside (r25: 1 short from the routing) | r28 |
+| DRC | clean | the kit's main rules pass (3 of 3 items; memories as the kit's black boxes); the extra rules are not run, as the sign-off leaves them out over 10,000 cells (their NWell/Activ and latch-up decks did not finish in 3.7 hours on r14), and density is not checked: both stay unchecked | r28 |
+| Global-route overflow | 0 | 0 without the overflow allowance | r24; r28 |
+| Project's own checks on the final layout | pass | withdrawn-macro and macro count, floorplan (the fixed outline, 53.3% utilization at the floorplan), pins, layers and chains, the clock check at slow, typical and fast (no register or memory pin on a branch net, least memory lead 0.525 ns at slow and 0.243 ns at fast), both four-state simulations and the scan shift simulation on the final netlist pass; `make signoff` ends 8 passed, 0 failed | r28 |
+| Size | about 33,000 placed instances (estimate) | 74,044 logic cells, 152,402 synthesized cells with buffers and ties, 98,400 placed cells (sign-off) | r28 |
+| Synthesized logic cells (sign-off `size`) | at most 99,000 | 74,044 | r28 |
+| Macros | at most 10, none withdrawn | 10, none withdrawn | r28 |
+| Outline | die at most 3,832,900 um2 | die 2,762.88 x 1,387.26 um (3,832,830 um2) around a 2,743.68 x 1,372.14 um core, fixed since bfe3b5b | r28 |
+| One sweep of 120 rotations | at most 16,000 cycles | 15,000 (`FIGURE sweep_cycles`) | r28 |
+| One verification pass | at most 4,096 cycles | 4,096 (`FIGURE pass_cycles`) | r28 |
+| Bench against the model | every beat equal | 12 of 12 runs pass | r28 |
+| Coverage (sign-off `coverage`) | 90% of lines and branches | 99.87% and 99.84% | r28 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 14 of 20, each survivor with its reason (`doc/verification.rst`) | r28 |
+| Scan | 8 chains, balanced within one flop | 8 chains of 1,289 or 1,290 flops, pass-through left out, each end gated by `test_mode`, each `scan_out` buffered, shift and capture simulated on the final netlist | r28 |
+| Memory clocks | balanced with their registers | fed 0.525 ns or more ahead of their read registers at slow and 0.243 ns or more at fast, inside the bands derived from the memories' hold | r28 |
 | Test clock | APB registers with the core in capture and shift | 2.50 ns mean (2.35 to 2.65 ns) against the core's 2.60 ns in capture, placement parasitics | r11 tree, d17ae1a |
 
-`signoff/pending` is empty since ab2f0ce: the four rows that r25 left open (routing, lvs, drc
-and slack) are each answered by a flow change since r25, trial r27t's layout passes routing, lvs
-and drc, trial r27u's passes those and slack, and the sign-off fails on any row under which nothing fails, so a clean run
-can pass only without them. Until a clean run at that commit or later has signed off, r25's
-figures in this table and r25's misses in the list below stand as its latest full sign-off.
+`signoff/pending` is empty: r28 signed off with no pending row, no waiver
+and no relaxed limit. No limit of the locked set was found to misstate the
+requirements, and no item is open on the sign-off command itself.
 
 ## What is closed and what is open
 
@@ -137,7 +100,8 @@ own checks are the withdrawn-macro and macro-count check, the floorplan,
 pin, layer and scan check, the clock insertion, skew and memory-lead check,
 the four-state reset simulation of the netlist, the four-state simulation
 of the RTL over whole acquisitions and core resets, and the scan shift
-simulation (`doc/verification.rst`).
+simulation (`doc/verification.rst`). The layout is signed off by run r28
+(see above).
 
 RTL freeze is declared at commit 8dbd6c0 (see the specification, section RTL
 freeze): later RTL changes need a reason from a report, a review finding or a
@@ -156,33 +120,31 @@ reviewed as rows C1 to C6 of `doc/design_review.rst`. Synthesis maps arrays
 without a reset to registers of their RTL words (a3a4bd4), which the
 register comparison needs.
 
-Open from the sign-off of r25, the latest full one (rows taken out of `signoff/pending` for the
-next clean run, see above; trials r27t and r27u below and in `runs/routed_repair.rst`):
-routed setup at slow (-0.112 ns on 1 endpoint, a long net in the angle
-unit) and the router's markers over covariance bank 3 (63 shorts), which
-fail `routing` and `lvs`. Hold in every mode and the slew, capacitance and
-fanout limits are met since the routed stage runs a second round of
-extraction, repair and routing, and locks the cells that a repair left
-(`runs/routed_repair.rst`, sections on r24's hold miss and Run r25). The
-markers come from the routings of the antenna rounds and from routing only
-the marked nets again; 76939ab routes every net near the markers again
-instead, f9a8154 repairs hold against the data nets' estimates so that such
-a clearing keeps hold met, and 5cbde4e keeps the routed stage's guides
-within the TopMetal1 tracks over covariance bank 3 that the detailed router
-can use (trials r25h, r26p and r26q; not laid out by a clean run), and
-since 3c41b66 each routed round buffers logic gates that drive a slow edge
-on a path near its setup limit, such as the angle unit's last gate (trial
-r27t: no marker, routing, lvs and drc pass, setup -0.019 ns; trial r27u,
-a fourth round: +0.057 ns as the flow extracts it). No clean run has laid
-out these commits: a clean `make signoff` took about 6 hours by r27t's
-pace at 6 threads, more than one session holds, which a67fd10 and 9180254
-shorten (a converged round costs its sessions only, and each antenna round
-6 to 11 minutes less). Detailed
-routing starts whatever the timing at global route (-0.344 ns setup and
--0.154 ns hold at fast after its repair in r24 and r25), which the closure
-plan wants at 0 or better in every mode and corner first; this is not built
-into the flow. The records of this round are `runs/runs.rst` (Run r25) and
-`runs/routed_repair.rst`.
+Open after r28, each written down here and in the records:
+
+- Timing at global route is not met before detailed routing starts (r28,
+  as r24 and r25: -0.344 ns setup at slow and -0.154 ns hold at fast after
+  the global-route stage's repair). The closure plan wants setup and hold
+  at 0 or better in every mode and corner at global route before detailed
+  routing; the flow does not hold routing back on it, and the routed rounds
+  close the difference instead (`runs/runs.rst`, second table).
+- The kit's extra DRC rules and the density rules were not run on the GDS
+  (the sign-off leaves them out at this size). The memories' LEFs carry no
+  antenna values, so nets into them can break the antenna rule in the GDS
+  while the antenna check passes; the kit's stricter antenna deck was not
+  run on r28's GDS.
+- The crossing nets over covariance bank 3 (its pin edge faces south) are routed within TopMetal1's
+  tracks by 5cbde4e, not removed at their cause in the floorplan; a macro
+  move would first need a review row.
+- The largest legalization moves of the first routed round, 174.8 um in
+  its func session and 175.7 um in its capture session (r28, as in earlier
+  runs), are not explained. In the func session they are by a cell that the
+  session inserted: cells that existed before it moved 15.7 um at most (a
+  probe on r28's `8_route.odb` and the session's database); which inserted
+  cell, and why, was not read, and the capture session was not probed.
+- Run r28 used 14 threads; runs up to r27 used 8. Its figures through the
+  routed database equal r24's and r25's to the digit, but a run at another
+  thread count is not claimed to repeat it.
 
 The planned size is corrected in the specification
 (`doc/specification.rst`, section Correlator lags and size): the block is
@@ -211,10 +173,10 @@ one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
 `N passed, N failed`. A CI dry run at 8217dcd (the RTL of r24, the flow since) took
 27 minutes at 4 threads, beside a layout run and a sign-off run, and passed 8 of 8 steps. CI stops at
-placement, since the layout to GDS takes over two hours at 8 threads (r24:
-synthesis to the routed database in 1 h 24 min, the routed repair, its
-routing and the antenna rounds 44 minutes, the final stage and GDS 3
-minutes) and the sign-off run 46 minutes more.
+placement, since the layout to GDS takes over three hours (r28 at 14 threads:
+synthesis to the routed database in 1 h 11 min, the four routed rounds 2 h 4 min,
+the final stage and GDS 3 minutes) and the sign-off run and the project's own
+checks 46 minutes more.
 
 ## Make targets
 
@@ -234,7 +196,7 @@ minutes) and the sign-off run 46 minutes more.
 | `make picture` | the layout pictures in `runs/` |
 | `make ci` | all that CI runs |
 
-The flow runs at a fixed `THREADS` (CI and the recorded runs use 8), since
+The flow runs at a fixed `THREADS` (CI and the recorded runs up to r27 use 8, r28 14), since
 placement and routing repeat exactly only at one thread count.
 
 `build/` holds every generated file and is never committed.
