@@ -4,7 +4,7 @@ LAGS ?= 4
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/dfa.toml
 
-.PHONY: all vectors model-selftest bench mutants ci signoff signoff-run final-macros final-floorplan final-scan
+.PHONY: all vectors model-selftest bench mutants ci signoff signoff-run final-macros final-floorplan final-scan check-views
 
 all: bench
 
@@ -50,7 +50,7 @@ endef
 
 # the whole level from a clean checkout: layout to GDS, hand-off views, the sign-off command and the
 # project's own checks
-SIGNOFF_STEPS = views signoff-run final-macros final-floorplan check-clocks final-scan xsim xsim-rtl
+SIGNOFF_STEPS = views check-views signoff-run final-macros final-floorplan check-clocks final-scan xsim xsim-rtl
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -64,6 +64,13 @@ final-macros: gds
 
 final-scan: final
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFA_BUILD)/9_final.v CHECK_JOBS=$(THREADS)
+
+# the hand-off views held to the final DEF and netlist; scan_out is held low by test_mode in func,
+# the mode of the Liberty views, so it has no clock-to-output arc there
+VIEWS = $(DFA_BUILD)/views
+check-views: views
+	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/dfa.lef --def $(DFA_BUILD)/9_final.def --netlist $(VIEWS)/dfa.v \
+	  $(foreach corner,slow typ fast,--lib $(corner)=$(VIEWS)/dfa_$(corner).lib) --constant 'scan_out[[]*]' --selftest
 
 final-floorplan: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(DFA_BUILD)/2_floorplan.odb \

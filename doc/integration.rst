@@ -103,3 +103,41 @@ scan chains. The block team places and times the stages. The first stands
 within 500 um of the west edge and the second within 500 um of the east edge,
 and the bus between them runs on Metal5 through a corridor about 150 um tall
 at mid height that no macro enters. ``bcast_out`` drives a load of up to 25 fF.
+
+Hand-off views
+==============
+
+``make views``, a step of ``make signoff``, writes from the final database of
+that run into ``build/dfa/views``:
+
+- ``dfa.gds``: the GDS that the sign-off's DRC and LVS read.
+- ``dfa.lef``: the abstract, with the die size, every port on its edge and
+  layer as placed, obstructions from Metal1 to TopMetal1 and nothing on
+  TopMetal2.
+- ``dfa_slow.lib``, ``dfa_typ.lib``, ``dfa_fast.lib``: timing models, each
+  written in a session with its corner alone, from the func constraints
+  without their driving cell. ``scan_out`` is held low by ``test_mode`` in
+  func and has no arc in them.
+- ``dfa.v``: the final netlist without physical-only cells.
+- ``dfa_slow.spef``, ``dfa_typ.spef``, ``dfa_fast.spef``: the final
+  extraction at typical and its slow and fast scalings, as the flow's
+  corners read them; ``dfa.spef`` is the typical one under its older name.
+- ``dfa_func.sdc``, ``dfa_capture.sdc``, ``dfa_shift.sdc``: each mode's
+  constraints written out as plain SDC on the final database with its
+  typical parasitics; the port delays refer to a register at the clock's
+  mean arrival at the typical corner. ``dfa.sdc`` is the func constraints
+  without their driving cell, from which the Liberty views were written.
+
+``make check-views`` (``scripts/check_views.py``, also a step of
+``make signoff``) holds the LEF to the final DEF (size, pin names,
+directions, layers, shapes, positions and edges, the obstruction layers and
+the absence of TopMetal2), the netlist's ports to the LEF's, and each
+Liberty to the netlist's ports, directions and clocks and to its corner's
+temperature and voltage, with a clock-to-output arc on every output but
+``scan_out``. It then runs the same checks on copies with one fault each (a
+moved pin, another layer, TopMetal2, a renamed Liberty pin, a wrong corner
+voltage, a renamed netlist port, no clock-to-output arc) and fails unless
+every copy fails. It does not yet compare the Liberty arcs' values with the
+sign-off's port timing at each corner, so no tolerance is stated for them.
+On run r28's views (before the SPEF and SDC files above were added to the
+step) the checks passed and every faulty copy failed.

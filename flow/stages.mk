@@ -141,10 +141,13 @@ $(DFA_BUILD)/9_final.gds: $(DFA_BUILD)/9_final.odb
 
 # one session a corner, since with several loaded the fast view gets the slow clock-to-output
 VIEW_CORNERS = slow typ fast
+# the SDC of each mode, written out as plain SDC
+VIEW_MODES = func capture shift
 
 .PHONY: views
 views: $(DFA_BUILD)/9_final.gds
 	$(foreach corner,$(VIEW_CORNERS),export VIEW_CORNER=$(corner) && $(STAGE) flow/tcl/views.tcl 2>&1 | tee $(LOGS)/10_views_$(corner).log &&) true
+	$(foreach mode,$(VIEW_MODES),export VIEW_MODE=$(mode) && $(STAGE) flow/tcl/view_sdc.tcl 2>&1 | tee $(LOGS)/10_views_$(mode).log &&) true
 	cp $(DFA_BUILD)/9_final.gds $(DFA_BUILD)/views/dfa.gds
 	ls -l $(DFA_BUILD)/views
 

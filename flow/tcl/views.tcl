@@ -25,6 +25,8 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef [corner_spef [stage_file 9_final.spef] $corner]
 write_timing_model -library_name dfa_$corner -cell_name dfa [file join $views dfa_$corner.lib]
+# the corner's parasitics as the sign-off reads them: the typical extraction, scaled for slow and fast
+file copy -force [corner_spef [stage_file 9_final.spef] $corner] [file join $views dfa_$corner.spef]
 
 # corner-free views, once
 if {$corner eq "slow"} {

@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Hold the hand-off views of dfa to the final layout and netlist.
+
+Checks, each of which fails the run:
+  - LEF abstract against the final DEF: die size, the set of pins, each pin's
+    direction and use, and each signal pin's layer, rectangle and position
+    (the DEF pin's placed shape, orientation N) and the die edge it sits on;
+    obstructions on every routing layer from Metal1 to TopMetal1 and no shape
+    on TopMetal2.
+  - netlist view against the LEF: the same signal port bits and directions.
+  - each Liberty view against the netlist view: one cell named dfa, the same
+    port bits and directions, clock pins marked as clocks, the corner's
+    temperature and voltage, and every output pin with a clock-to-output arc.
+
+What it does not check: the Liberty arcs' values against the sign-off's port
+timing at each corner (not built; see the integration notes' section on the
+views). A file that is missing or a line that it can't read fails the run.
+
+--selftest runs the checks on the given views, then on copies with one fault
+each (a moved pin, a changed layer, a dropped Liberty pin, a renamed netlist
+port, a wrong corner voltage, TopMetal2 in the LEF, no clock-to-output arc), and fails unless the
+good views pass and every faulty copy fails.
+"""
+import argparse
+import fnmatch
+import re
+import sys
+
+CORNERS = {
+    "slow": (125.0, 1.08),
+    "typ": (25.0, 1.20),
+    "fast": (-40.0, 1.32),
+}
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+CLOCKS = {"clk", "pclk"}
+
+
+class ViewError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error}")
+
+
+def parse_lef(text):
+    """Returns (size, pins, obstruction layers, all layers named)."""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        raise ViewError("LEF: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+(\S+)\s*$", text, re.M | re.S):
+        name, body, end = match.group(1), match.group(2), match.group(3)
+        if end != name:
+            raise ViewError(f"LEF: pin {name} ends as {end}")
+        direction = re.search(r"DIRECTION\s+(\w+)\s*;", body)
+        use = re.search(r"USE\s+(\w+)\s*;", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                if layer is None or len(words) < 6:
+                    raise ViewError(f"LEF: pin {name}: cannot read '{line.strip()}'")
+                shapes.append((layer, tuple(round(float(w), 3) for w in words[1:5])))
+            elif words[0] not in ("DIRECTION", "USE", "PORT", "END", "SHAPE"):
+                raise ViewError(f"LEF: pin {name}: cannot read '{line.strip()}'")
+        if not direction or not use or not shapes:
+            raise ViewError(f"LEF: pin {name} lacks direction, use or shape")
+        pins[name] = {"direction": direction.group(1), "use": use.group(1), "shapes": shapes}
+    obs = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
+    if not obs:
+        raise ViewError("LEF: no OBS")
+    obs_layers = set(re.findall(r"LAYER\s+(\S+)\s*;", obs.group(1)))
+    return (float(size.group(1)), float(size.group(2))), pins, obs_layers, set(re.findall(r"LAYER\s+(\S+)", text))
+
+
+def parse_def(text):
+    """Returns (die, pins) with shapes in microns, placed."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        raise ViewError("DEF: no UNITS, DIEAREA or PINS section")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(v) / scale for v in die.groups())
+    if (x0, y0) != (0, 0):
+        raise ViewError("DEF: die does not start at the origin")
+    pins = {}
+    for entry in section.group(2).split(";"):
+        entry = entry.strip()
+        if not entry:
+            continue
+        head = re.match(r"- (\S+) \+ NET (\S+)(.*)", entry, re.S)
+        if not head:
+            raise ViewError(f"DEF: cannot read pin '{entry[:80]}'")
+        name, rest = head.group(1), head.group(3)
+        direction = re.search(r"\+ DIRECTION (\w+)", rest)
+        use = re.search(r"\+ USE (\w+)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        if not direction or not place or not layers:
+            raise ViewError(f"DEF: pin {name} lacks direction, placement or shape")
+        if place.group(3) != "N":
+            raise ViewError(f"DEF: pin {name} has orientation {place.group(3)}, which this check does not read")
+        px, py = int(place.group(1)), int(place.group(2))
+        shapes = [(layer, tuple(round((int(v) + (px if i % 2 == 0 else py)) / scale, 3)
+                                for i, v in enumerate(box)))
+                  for layer, *box in layers]
+        pins[name] = {"direction": direction.group(1), "use": use.group(1) if use else "SIGNAL",
+                      "shapes": shapes}
+    if len(pins) != int(section.group(1)):
+        raise ViewError(f"DEF: {len(pins)} pins read, the section says {section.group(1)}")
+    return (x1, y1), pins
+
+
+def edge_of(box, die):
+    x0, y0, x1, y1 = box
+    sides = [side for side, on in (("west", x0 <= 0), ("east", x1 >= die[0]),
+                                    ("south", y0 <= 0), ("north", y1 >= die[1])) if on]
+    return sides
+
+
+def parse_netlist(text):
+    """Returns {bit: direction} of the top module dfa."""
+    module = re.search(r"^module dfa \((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        raise ViewError("netlist: no module dfa")
+    names = [n.strip() for n in module.group(1).split(",")]
+    bits = {}
+    for kind, width, name in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", module.group(2), re.M):
+        if width:
+            high, low = (int(v) for v in re.findall(r"\d+", width))
+            for i in range(min(high, low), max(high, low) + 1):
+                bits[f"{name}[{i}]"] = kind
+        else:
+            bits[name] = kind
+    declared = {b.split("[")[0] for b in bits}
+    if declared != set(names):
+        raise ViewError(f"netlist: ports {sorted(set(names) ^ declared)[:5]} declared or listed only once")
+    return bits
+
+
+def parse_liberty(text):
+    """Returns (cell names, nominal temperature and voltage, {pin: info})."""
+    cells = re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    temp = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)\s*;", text)
+    volt = re.search(r"nom_voltage\s*:\s*(-?[\d.]+)\s*;", text)
+    if not temp or not volt:
+        raise ViewError("Liberty: no nom_temperature or nom_voltage")
+    pins = {}
+    starts = [m for m in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M)]
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        body = text[match.end():end]
+        direction = re.search(r"direction\s*:\s*(\w+)\s*;", body)
+        if not direction:
+            raise ViewError(f"Liberty: pin {match.group(1)} has no direction")
+        pins[match.group(1)] = {
+            "direction": direction.group(1),
+            "clock": re.search(r"clock\s*:\s*true\s*;", body) is not None,
+            "types": re.findall(r"timing_type\s*:\s*(\w+)\s*;", body),
+        }
+    return cells, (float(temp.group(1)), float(volt.group(1))), pins
+
+
+def check(lef_text, def_text, netlist_text, libs, constant=()):
+    """Returns a list of failures; an empty list is a pass. Outputs that match
+    a pattern of constant are held constant in the views' mode and need no arc."""
+    failures = []
+    size, lef_pins, obs_layers, lef_layers = parse_lef(lef_text)
+    die, def_pins = parse_def(def_text)
+    if size != die:
+        failures.append(f"LEF size {size} differs from the DEF die {die}")
+    for name in sorted(set(lef_pins) ^ set(def_pins)):
+        failures.append(f"pin {name} only in the {'LEF' if name in lef_pins else 'DEF'}")
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        lef, dfn = lef_pins[name], def_pins[name]
+        if lef["direction"] != dfn["direction"] or lef["use"] != dfn["use"]:
+            failures.append(f"pin {name}: LEF {lef['direction']} {lef['use']}, DEF {dfn['direction']} {dfn['use']}")
+        if lef["use"] != "SIGNAL":
+            continue
+        if sorted(lef["shapes"]) != sorted(dfn["shapes"]):
+            failures.append(f"pin {name}: LEF shapes {lef['shapes']} differ from DEF {dfn['shapes']}")
+        for layer, box in dfn["shapes"]:
+            if not edge_of(box, die):
+                failures.append(f"pin {name}: {layer} {box} is on no die edge")
+    for layer in ROUTING_LAYERS:
+        if layer not in obs_layers:
+            failures.append(f"LEF: no obstruction on {layer}")
+    if "TopMetal2" in lef_layers:
+        failures.append("LEF: a shape on TopMetal2")
+    bits = parse_netlist(netlist_text)
+    lef_signal = {n: p["direction"].lower() for n, p in lef_pins.items() if p["use"] == "SIGNAL"}
+    for name in sorted(set(bits) ^ set(lef_signal)):
+        failures.append(f"port {name} only in the {'netlist' if name in bits else 'LEF'}")
+    for name in sorted(set(bits) & set(lef_signal)):
+        if bits[name] != lef_signal[name]:
+            failures.append(f"port {name}: netlist {bits[name]}, LEF {lef_signal[name]}")
+    supplies = {n for n, p in lef_pins.items() if p["use"] in ("POWER", "GROUND")}
+    for corner, lib_text in libs.items():
+        cells, nominal, lib_pins = parse_liberty(lib_text)
+        for name in sorted(supplies - set(lib_pins)):
+            failures.append(f"{corner} Liberty: supply pin {name} of the LEF missing")
+        lib_pins = {n: p for n, p in lib_pins.items() if n not in supplies}
+        if cells != ["dfa"]:
+            failures.append(f"{corner} Liberty: cells {cells}, not one cell dfa")
+        if nominal != CORNERS[corner]:
+            failures.append(f"{corner} Liberty: temperature and voltage {nominal}, the corner is {CORNERS[corner]}")
+        for name in sorted(set(bits) ^ set(lib_pins)):
+            failures.append(f"{corner} Liberty: port {name} only in the {'netlist' if name in bits else 'Liberty'}")
+        for name in sorted(set(bits) & set(lib_pins)):
+            pin = lib_pins[name]
+            if pin["direction"] != bits[name]:
+                failures.append(f"{corner} Liberty: {name} {pin['direction']}, netlist {bits[name]}")
+            if (name in CLOCKS) != pin["clock"]:
+                failures.append(f"{corner} Liberty: {name} clock attribute {pin['clock']}")
+            arc = any(t in ("rising_edge", "falling_edge") for t in pin["types"])
+            held = any(fnmatch.fnmatchcase(name, pattern) for pattern in constant)
+            if bits[name] == "output" and not arc and not held:
+                failures.append(f"{corner} Liberty: output {name} has no clock-to-output arc")
+            if held and arc:
+                failures.append(f"{corner} Liberty: output {name}, listed as constant, has an arc")
+    return failures
+
+
+def faults(lef_text, def_text, netlist_text, libs):
+    """Copies of the views with one fault each."""
+    pin = re.search(r"^  PIN (\S+)\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER (\S+) ;\n        RECT  (\S+) ", lef_text, re.M)
+    if not pin:
+        raise ViewError("selftest: no input signal pin in the LEF to move")
+    name, layer, x0 = pin.groups()
+    moved = lef_text[:pin.start(3)] + str(round(float(x0) + 0.48, 3)) + lef_text[pin.end(3):]
+    other = "Metal2" if layer != "Metal2" else "Metal3"
+    relayered = lef_text[:pin.start(2)] + other + lef_text[pin.end(2):]
+    top2 = lef_text.replace("  OBS\n", "  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 1 1 ;\n", 1)
+    slow = libs["slow"]
+    dropped = re.sub(r'pin\("%s"\)' % re.escape(name), 'pin("%s_gone")' % name, slow, count=1)
+    revolted = re.sub(r"nom_voltage\s*:\s*[\d.]+", "nom_voltage : 1.20", slow, count=1)
+    arcless = re.sub(r"timing_type : rising_edge;", "timing_type : combinational;", slow)
+    port = re.search(r"^ input (\w+);", netlist_text, re.M).group(1)
+    renamed = re.sub(r"\b%s\b" % port, port + "_renamed", netlist_text)
+    return [
+        ("a LEF pin moved by one track", (moved, def_text, netlist_text, libs)),
+        ("a LEF pin on another layer", (relayered, def_text, netlist_text, libs)),
+        ("TopMetal2 in the LEF", (top2, def_text, netlist_text, libs)),
+        ("a pin renamed in the slow Liberty", (lef_text, def_text, netlist_text, dict(libs, slow=dropped))),
+        ("the slow Liberty at the typical voltage", (lef_text, def_text, netlist_text, dict(libs, slow=revolted))),
+        ("a netlist port renamed", (lef_text, def_text, renamed, libs)),
+        ("the slow Liberty without clock-to-output arcs", (lef_text, def_text, netlist_text, dict(libs, slow=arcless))),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--constant", action="append", default=[], metavar="PATTERN",
+                        help="outputs held constant in the views' mode, which have no arc")
+    parser.add_argument("--selftest", action="store_true")
+    args = parser.parse_args()
+    try:
+        libs = {}
+        for item in args.lib:
+            corner, _, path = item.partition("=")
+            if corner not in CORNERS:
+                raise ViewError(f"unknown corner {corner}")
+            libs[corner] = read(path)
+        if set(libs) != set(CORNERS):
+            raise ViewError(f"Liberty views for {sorted(libs)}, wanted {sorted(CORNERS)}")
+        views = (read(args.lef), read(args.def_file), read(args.netlist), libs)
+        failures = check(*views, constant=args.constant)
+        for failure in failures[:40]:
+            print(f"views: FAIL {failure}")
+        if len(failures) > 40:
+            print(f"views: and {len(failures) - 40} more")
+        if not args.selftest:
+            print(f"views: {'pass' if not failures else 'fail'}, {len(failures)} failures")
+            return 1 if failures else 0
+        bad = 1 if failures else 0
+        for label, copy in faults(*views):
+            found = check(*copy, constant=args.constant)
+            print(f"selftest: {label}: {'fails as it should' if found else 'PASSES, which it must not'}"
+                  + (f" ({found[0]})" if found else ""))
+            bad += 0 if found else 1
+        print(f"selftest: {'pass' if not bad else 'fail'}")
+        return 1 if bad else 0
+    except ViewError as error:
+        print(f"views: FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
