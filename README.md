@@ -189,7 +189,8 @@ checks 46 minutes more.
 | `make synth floorplan scan grid place cts grt route eco final gds` | the stages, each saving a database in `build/dfa`; `eco` is the repair on the routed database |
 | `make place-timing` | placed timing report |
 | `make early` | `signoff run --early` on the placed database |
-| `make views` | GDS, LEF abstract, Liberty for slow, typical and fast, netlist, SDC and SPEF in `build/dfa/views` |
+| `make views` | GDS, LEF abstract, Liberty, SPEF for slow, typical and fast, netlist and the SDC of each mode in `build/dfa/views` (`doc/integration.rst`, Hand-off views) |
+| `make check-views` | the views held to the final DEF and netlist, with its self-test on faulty copies |
 | `make check-macros`, `make check-floorplan`, `make check-clocks` | the project's own layout checks |
 | `make xsim`, `make xsim-rtl`, `make scan-sim` | the four-state reset simulation of the netlist, the four-state simulation of the RTL and the scan shift simulation |
 | `make signoff` | the whole level from a clean checkout to GDS and views, the full sign-off run and the project's own checks on the final layout; with `RECORD=1` the sign-off run records its figures in `runs/signoff.csv` |
