@@ -171,8 +171,8 @@ start, it runs the sign-off groups lock, design, bench, coverage and mutants
 on the RTL and the four-state simulation of the RTL, since synthesis keeps
 one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
-`N passed, N failed`. A CI dry run at 8217dcd (the RTL of r24, the flow since) took
-27 minutes at 4 threads, beside a layout run and a sign-off run, and passed 8 of 8 steps. CI stops at
+`N passed, N failed`. A CI dry run at 2232654 (the RTL of r24, the flow since) took
+29 minutes at 8 threads, beside a sign-off run and a DRC run, and passed 8 of 8 steps. CI stops at
 placement, since the layout to GDS takes over three hours (r28 at 14 threads:
 synthesis to the routed database in 1 h 11 min, the four routed rounds 2 h 4 min,
 the final stage and GDS 3 minutes) and the sign-off run and the project's own
