@@ -491,6 +491,13 @@ the sign-off run and the project's own checks 46 minutes. Its figures up to
 the routed database equal r24's and r25's to the digit, though r25 ran at 8
 threads. The routed rounds are in ``routed_repair.rst`` (Run r28). ``final.png``
 and ``final_small.png`` were drawn from its final database by ``make picture``.
+A ``signoff run signoff/dfa.toml --release -j 6`` on r28's layout, in the same
+checkout and with r28's recorded figures, ended ``SIGNOFF PASS dfa: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` (``record`` compared 17 of
+17 items; ``drc`` notes that the kit's extra rules are not run in a release of
+over 10,000 cells and that density was not checked). It is not the release
+run: r28's commit precedes the views' per-corner SPEF, per-mode SDC and their
+check.
 
 Run r27 is ``make signoff THREADS=8 RECORD=1`` in a clean checkout at
 ab2f0ce with ``build/`` empty and the pending list empty, 8 threads. Synthesis

@@ -131,8 +131,14 @@ Open after r28, each written down here and in the records:
 - The kit's extra DRC rules and the density rules were not run on the GDS
   (the sign-off leaves them out at this size). The memories' LEFs carry no
   antenna values, so nets into them can break the antenna rule in the GDS
-  while the antenna check passes; the kit's stricter antenna deck was not
-  run on r28's GDS.
+  while the antenna check passes. The kit's antenna deck with driver
+  diffusion no longer counted as a diode (the stricter copy that the
+  sign-off's notes on closing give) was run on r28's GDS as a probe: its
+  report holds 30 items, rule Ant.b on Metal3 to TopMetal2, at 8 gate
+  polygons, two each at about (1723.5, 175), (1521.8, 1328), (1240.0, 1314)
+  and (106.8, 319) um, which are 4 cell inputs or fewer; their nets, ratios
+  and drivers were not read, and the probe's log ends at its last rule
+  without a closing line. They are open.
 - The crossing nets over covariance bank 3 (its pin edge faces south) are routed within TopMetal1's
   tracks by 5cbde4e, not removed at their cause in the floorplan; a macro
   move would first need a review row.
