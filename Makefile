@@ -50,27 +50,37 @@ endef
 
 # the whole level from a clean checkout: layout to GDS, hand-off views, the sign-off command and the
 # project's own checks
-SIGNOFF_STEPS = views check-views signoff-run final-macros final-floorplan check-clocks final-scan xsim xsim-rtl
+SIGNOFF_STEPS = views signoff-run check-views final-macros final-floorplan check-clocks final-scan xsim xsim-rtl
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# RECORD=1 writes the run's figures to runs/signoff.csv, which the record check then compares with
+# RECORD=1 writes the run's figures to runs/signoff.csv, which the record check then compares with;
+# RELEASE=1 makes it a release run
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) --out build/signoff/dfa
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out build/signoff/dfa
 
+# the withdrawn macro is held out of the layout and of every hand-off view; the views are make views'
 final-macros: gds
-	$(PYTHON) scripts/check_macros.py --max 10 $(DFA_BUILD)/1_synth.v $(DFA_BUILD)/9_final.v $(DFA_BUILD)/9_final.def $(DFA_BUILD)/9_final.gds
+	$(PYTHON) scripts/check_macros.py --max 10 $(DFA_BUILD)/1_synth.v $(DFA_BUILD)/9_final.v $(DFA_BUILD)/9_final.def $(DFA_BUILD)/9_final.gds \
+	  $(addprefix $(VIEWS)/,dfa.v dfa.gds dfa.lef dfa_slow.lib dfa_typ.lib dfa_fast.lib)
 
 final-scan: final
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFA_BUILD)/9_final.v CHECK_JOBS=$(THREADS)
 
-# the hand-off views held to the final DEF and netlist; scan_out is held low by test_mode in func,
-# the mode of the Liberty views, so it has no clock-to-output arc there
+# make views' hand-off views held to the final DEF and netlist, and the Liberty views to their sessions' port
+# timing and the sign-off's in func; test_mode, scan_en and the scan ports are held in func, the mode of
+# the Liberty views, so they have no arcs there
 VIEWS = $(DFA_BUILD)/views
-check-views: views
+SIGNOFF_TIMING = build/signoff/dfa/timing/func
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+check-views:
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/dfa.lef --def $(DFA_BUILD)/9_final.def --netlist $(VIEWS)/dfa.v \
-	  $(foreach corner,slow typ fast,--lib $(corner)=$(VIEWS)/dfa_$(corner).lib) --constant 'scan_out[[]*]' --selftest
+	  $(foreach corner,slow typ fast,--lib $(corner)=$(VIEWS)/dfa_$(corner).lib --ports $(corner)=$(VIEWS)/dfa_$(corner)_ports.tsv \
+	    --signoff $(corner)=$(SIGNOFF_TIMING)/$(SIGNOFF_CORNER_$(corner))/sta.tsv) \
+	  --sdc $(VIEWS)/dfa.sdc --constant 'scan_out[[]*]' --constant 'scan_in[[]*]' --constant scan_en --constant test_mode --selftest
 
 final-floorplan: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(DFA_BUILD)/2_floorplan.odb \

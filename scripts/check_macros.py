@@ -56,9 +56,22 @@ def gds_macros(path):
     return [name for name in structures[tops[0]] if MACRO.match(name)], names
 
 
+def view_macros(path):
+    """A block's LEF abstract or Liberty view: the memory masters that it
+    defines as MACRO or cell, and every other mention of a memory name."""
+    text = path.read_text()
+    if path.suffix == ".lef":
+        defined = re.findall(r"^\s*MACRO\s+(\S+)", text, re.M)
+    else:
+        defined = re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    if not defined:
+        raise ValueError("no MACRO or cell defined")
+    return [name for name in defined if name.startswith("RM_IHPSG13_")], re.findall(r"RM_IHPSG13_\w+", text)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("files", nargs="+", type=Path, help="netlists (.v), DEF or GDS")
+    parser.add_argument("files", nargs="+", type=Path, help="netlists (.v), DEF, GDS, LEF abstracts or Liberty views")
     parser.add_argument("--max", type=int, default=10, help="most macros allowed")
     args = parser.parse_args()
 
@@ -75,8 +88,10 @@ def main():
                 macros = def_macros(path)
             elif path.suffix in (".gds", ".gds2"):
                 macros, other = gds_macros(path)
+            elif path.suffix in (".lef", ".lib"):
+                macros, other = view_macros(path)
             else:
-                failures.append(f"{path}: not a netlist, DEF or GDS")
+                failures.append(f"{path}: not a netlist, DEF, GDS, LEF or Liberty")
                 continue
         except (ValueError, UnicodeDecodeError, struct.error) as error:
             failures.append(f"{path}: cannot be read: {error}")

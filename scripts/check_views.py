@@ -12,14 +12,31 @@ Checks, each of which fails the run:
     port bits and directions, clock pins marked as clocks, the corner's
     temperature and voltage, and every output pin with a clock-to-output arc.
 
-What it does not check: the Liberty arcs' values against the sign-off's port
-timing at each corner (not built; see the integration notes' section on the
-views). A file that is missing or a line that it can't read fails the run.
+  - with --ports and --signoff, each Liberty view's arc values against the
+    port timing of the session that wrote it (the views script's table of
+    each port bit's slack), and that table against the sign-off's port timing
+    at the same corner, within the tolerances below.
+
+Tolerances, in ns. A setup or hold arc of an input equals the session's slack
+with the external delay at 0 (setup: period - setup uncertainty - slack; hold:
+- slack - hold uncertainty) within MODEL_TOLERANCE. A clock-to-output arc, read
+at the SDC's load on the port, equals the session's latest arrival within
+OUTPUT_TOLERANCE: the table's index is the whole net's capacitance, and the
+port net's own wire inside the block is not added here. The session's slack
+at each port with the SDC's delays lies at most SIGNOFF_ABOVE above and at
+most SIGNOFF_BELOW below the sign-off's: the sign-off drives every input,
+clock ports too, with the SDC's driving cell, which the views leave to the
+chip. The sign-off lists each endpoint's worst path, so an input is compared
+where it starts one of those; every output with an arc is compared. rst_n and
+presetn, bounded by a maximum delay and not by a clock edge, get no numeric
+comparison. A file that is missing or a line that it can't read fails the run.
 
 --selftest runs the checks on the given views, then on copies with one fault
 each (a moved pin, a changed layer, a dropped Liberty pin, a renamed netlist
-port, a wrong corner voltage, TopMetal2 in the LEF, no clock-to-output arc), and fails unless the
-good views pass and every faulty copy fails.
+port, a wrong corner voltage, TopMetal2 in the LEF, no clock-to-output arc,
+a setup arc 50 ps off, the fast corner's port timing given as the slow one,
+the fast corner's sign-off timing given as the slow one), and fails unless
+the good views pass and every faulty copy fails.
 """
 import argparse
 import fnmatch
@@ -33,6 +50,11 @@ CORNERS = {
 }
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CLOCKS = {"clk", "pclk"}
+MODEL_TOLERANCE = 0.005
+OUTPUT_TOLERANCE = 0.10
+SIGNOFF_ABOVE = 0.60
+SIGNOFF_BELOW = 0.10
+BOUNDED = {"rst_n", "presetn"}
 
 
 class ViewError(Exception):
@@ -172,9 +194,211 @@ def parse_liberty(text):
     return cells, (float(temp.group(1)), float(volt.group(1))), pins
 
 
-def check(lef_text, def_text, netlist_text, libs, constant=()):
-    """Returns a list of failures; an empty list is a pass. Outputs that match
-    a pattern of constant are held constant in the views' mode and need no arc."""
+def braced(text, start):
+    """The text inside the braces that open at or after start."""
+    open_at = text.index("{", start)
+    depth = 0
+    for position in range(open_at, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_at + 1:position]
+    raise ViewError("Liberty: unbalanced braces")
+
+
+def numbers(text):
+    try:
+        return [float(v) for v in text.split(",")]
+    except ValueError:
+        raise ViewError(f"Liberty: cannot read the numbers {text[:60]}")
+
+
+def liberty_arcs(text):
+    """Returns {pin: [(related pin, timing type, {table: (index, values)})]}."""
+    arcs = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
+        body = braced(text, match.end() - 1)
+        found = []
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            group = braced(body, timing.end() - 1)
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?\s*;', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            if not kind:
+                raise ViewError(f"Liberty: pin {match.group(1)} has a timing group without a type")
+            tables = {}
+            for table in re.finditer(r"(\w+)\s*\(\s*\w+\s*\)\s*\{", group):
+                inner = braced(group, table.end() - 1)
+                index = re.search(r'index_1\s*\(\s*"([^"]+)"\s*\)', inner)
+                values = re.search(r'values\s*\(\s*"([^"]+)"\s*\)', inner)
+                if not values:
+                    raise ViewError(f"Liberty: pin {match.group(1)} table {table.group(1)} has no values")
+                tables[table.group(1)] = (numbers(index.group(1)) if index else None, numbers(values.group(1)))
+            found.append((related.group(1) if related else None, kind.group(1), tables))
+        arcs[match.group(1)] = found
+    return arcs
+
+
+def at(table, point):
+    """A one-dimensional table read at point, linear between its indices."""
+    index, values = table
+    if index is None:
+        return values[0]
+    if len(index) != len(values) or len(index) < 2:
+        raise ViewError("Liberty: a table whose index and values differ in length")
+    k = 1
+    while k < len(index) - 1 and index[k] < point:
+        k += 1
+    return values[k - 1] + (values[k] - values[k - 1]) * (point - index[k - 1]) / (index[k] - index[k - 1])
+
+
+def parse_sdc(text):
+    """Periods, setup and hold uncertainties and output loads of a written SDC."""
+    periods = {name: float(period) for name, period in
+               re.findall(r"^create_clock -name (\w+) -period ([\d.]+)", text, re.M)}
+    uncertainty = {}
+    for role, value, name in re.findall(r"^set_clock_uncertainty -(setup|hold) ([\d.]+) (\w+)$", text, re.M):
+        uncertainty[(role, name)] = float(value)
+    loads = {}
+    for value, port in re.findall(r"^set_load -pin_load ([\d.]+) \[get_ports \{([^}]+)\}\]", text, re.M):
+        loads[port] = float(value)
+    if set(periods) != CLOCKS:
+        raise ViewError(f"SDC: clocks {sorted(periods)}, wanted {sorted(CLOCKS)}")
+    for name in CLOCKS:
+        for role in ("setup", "hold"):
+            if (role, name) not in uncertainty:
+                raise ViewError(f"SDC: no {role} uncertainty on {name}")
+    if not loads:
+        raise ViewError("SDC: no output loads")
+    return periods, uncertainty, loads
+
+
+def parse_ports(text):
+    """The views script's port table: {bit: (direction, clock, slack max, slack min,
+    slack max and min with the external delays at 0)}."""
+    rows = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise ViewError(f"port table line {number}: {len(fields)} fields, wanted 7")
+        try:
+            values = [None if v == "-" else float(v) for v in fields[3:]]
+        except ValueError:
+            raise ViewError(f"port table line {number}: cannot read {fields[3:]}")
+        rows[fields[0]] = (fields[1], fields[2], *values)
+    if not rows:
+        raise ViewError("port table: no rows")
+    return rows
+
+
+def parse_signoff(text):
+    """The sign-off's sta.tsv: worst slack a port, {(bit, max|min): slack}, for outputs
+    as endpoints and for inputs as the start of an endpoint's worst path."""
+    slacks = {}
+    for line in text.splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) < 7:
+            raise ViewError(f"sign-off timing: a slack row of {len(fields)} fields")
+        try:
+            value = float(fields[4])
+        except ValueError:
+            raise ViewError(f"sign-off timing: cannot read the slack {fields[4]}")
+        port = fields[5] if fields[3] == "1" else fields[6]
+        if fields[3] != "1" and "/" in port:
+            continue
+        key = (port, fields[1])
+        slacks[key] = min(slacks.get(key, value), value)
+    if not slacks:
+        raise ViewError("sign-off timing: no slack rows")
+    return slacks
+
+
+def check_timing(corner, lib_text, ports_text, signoff_text, sdc, constant=()):
+    """The Liberty view's arcs against its session's port table, and that table
+    against the sign-off's port timing at the same corner."""
+    failures = []
+    periods, uncertainty, loads = sdc
+    arcs = liberty_arcs(lib_text)
+    table = parse_ports(ports_text)
+    signoff = parse_signoff(signoff_text)
+    compared = {"arc": 0, "signoff": 0, "setup/hold": 0.0, "output": 0.0, "below": 0.0, "above": 0.0}
+    for name, row in sorted(table.items()):
+        direction, clock, slack_max, slack_min, zero_max, zero_min = row
+        if direction not in ("input", "output"):
+            continue
+        if name not in arcs:
+            failures.append(f"{corner}: port {name} of the port table has no Liberty pin")
+            continue
+        held = any(fnmatch.fnmatchcase(name, pattern) for pattern in constant)
+        if held or name in BOUNDED:
+            continue
+        period = periods[clock]
+        for related, kind, tables in arcs[name]:
+            if related is None:
+                continue
+            if related != clock:
+                failures.append(f"{corner}: {name} {kind} relates to {related}, the port table to {clock}")
+                continue
+            if kind in ("setup_rising", "hold_rising"):
+                value = max(at(t, 0.0) for key, t in tables.items() if key.endswith("_constraint"))
+                if kind == "setup_rising":
+                    expected = None if zero_max is None else period - uncertainty[("setup", clock)] - zero_max
+                else:
+                    expected = None if zero_min is None else -zero_min - uncertainty[("hold", clock)]
+                tolerance = MODEL_TOLERANCE
+            elif kind == "rising_edge":
+                load = loads.get(name)
+                if load is None:
+                    failures.append(f"{corner}: output {name} has no load in the SDC")
+                    continue
+                value = max(at(tables[key], load) for key in ("cell_rise", "cell_fall") if key in tables)
+                expected = None if zero_max is None else period - uncertainty[("setup", clock)] - zero_max
+                tolerance = OUTPUT_TOLERANCE
+            else:
+                failures.append(f"{corner}: {name} has a {kind} arc, which the check does not know")
+                continue
+            if expected is None:
+                failures.append(f"{corner}: {name} has a {kind} arc and the session no slack for it")
+                continue
+            side = "output" if kind == "rising_edge" else "setup/hold"
+            compared[side] = max(compared[side], abs(value - expected))
+            if abs(value - expected) > tolerance:
+                failures.append(f"{corner}: {name} {kind} {value:.4f} ns in the Liberty, {expected:.4f} ns from "
+                                f"the session's slack (tolerance {tolerance})")
+            compared["arc"] += 1
+        for role, own in (("max", slack_max), ("min", slack_min)):
+            theirs = signoff.get((name, role))
+            if theirs is None:
+                if direction == "output" and own is not None:
+                    failures.append(f"{corner}: output {name} has no {role} slack in the sign-off's timing")
+                continue
+            if own is None:
+                failures.append(f"{corner}: {name} has a {role} slack in the sign-off and none in the session")
+                continue
+            compared["below"] = min(compared["below"], own - theirs)
+            compared["above"] = max(compared["above"], own - theirs)
+            if not -SIGNOFF_BELOW <= own - theirs <= SIGNOFF_ABOVE:
+                failures.append(f"{corner}: {name} {role} slack {own:.4f} ns in the session, {theirs:.4f} ns "
+                                f"in the sign-off (allowed {-SIGNOFF_BELOW} to +{SIGNOFF_ABOVE})")
+            compared["signoff"] += 1
+    if not compared["arc"] or not compared["signoff"]:
+        failures.append(f"{corner}: {compared['arc']} arcs and {compared['signoff']} sign-off slacks compared")
+    return failures, compared
+
+
+COMPARED = {}
+
+
+def check(lef_text, def_text, netlist_text, libs, timing=None, constant=()):
+    """Returns a list of failures; an empty list is a pass. Ports that match
+    a pattern of constant are held constant in the views' mode and need no arc.
+    timing, if given, holds the SDC and each corner's port table and sign-off
+    timing."""
     failures = []
     size, lef_pins, obs_layers, lef_layers = parse_lef(lef_text)
     die, def_pins = parse_def(def_text)
@@ -229,10 +453,17 @@ def check(lef_text, def_text, netlist_text, libs, constant=()):
                 failures.append(f"{corner} Liberty: output {name} has no clock-to-output arc")
             if held and arc:
                 failures.append(f"{corner} Liberty: output {name}, listed as constant, has an arc")
+    if timing is not None:
+        sdc = parse_sdc(timing["sdc"])
+        for corner in sorted(libs):
+            found, compared = check_timing(corner, libs[corner], timing["ports"][corner],
+                                           timing["signoff"][corner], sdc, constant)
+            failures += found
+            COMPARED[corner] = compared
     return failures
 
 
-def faults(lef_text, def_text, netlist_text, libs):
+def faults(lef_text, def_text, netlist_text, libs, timing=None):
     """Copies of the views with one fault each."""
     pin = re.search(r"^  PIN (\S+)\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER (\S+) ;\n        RECT  (\S+) ", lef_text, re.M)
     if not pin:
@@ -248,14 +479,29 @@ def faults(lef_text, def_text, netlist_text, libs):
     arcless = re.sub(r"timing_type : rising_edge;", "timing_type : combinational;", slow)
     port = re.search(r"^ input (\w+);", netlist_text, re.M).group(1)
     renamed = re.sub(r"\b%s\b" % port, port + "_renamed", netlist_text)
-    return [
-        ("a LEF pin moved by one track", (moved, def_text, netlist_text, libs)),
-        ("a LEF pin on another layer", (relayered, def_text, netlist_text, libs)),
-        ("TopMetal2 in the LEF", (top2, def_text, netlist_text, libs)),
-        ("a pin renamed in the slow Liberty", (lef_text, def_text, netlist_text, dict(libs, slow=dropped))),
-        ("the slow Liberty at the typical voltage", (lef_text, def_text, netlist_text, dict(libs, slow=revolted))),
-        ("a netlist port renamed", (lef_text, def_text, renamed, libs)),
-        ("the slow Liberty without clock-to-output arcs", (lef_text, def_text, netlist_text, dict(libs, slow=arcless))),
+    copies = [
+        ("a LEF pin moved by one track", (moved, def_text, netlist_text, libs, timing)),
+        ("a LEF pin on another layer", (relayered, def_text, netlist_text, libs, timing)),
+        ("TopMetal2 in the LEF", (top2, def_text, netlist_text, libs, timing)),
+        ("a pin renamed in the slow Liberty", (lef_text, def_text, netlist_text, dict(libs, slow=dropped), timing)),
+        ("the slow Liberty at the typical voltage", (lef_text, def_text, netlist_text, dict(libs, slow=revolted), timing)),
+        ("a netlist port renamed", (lef_text, def_text, renamed, libs, timing)),
+        ("the slow Liberty without clock-to-output arcs",
+         (lef_text, def_text, netlist_text, dict(libs, slow=arcless), timing)),
+    ]
+    if timing is None:
+        return copies
+    setup = re.search(r'pin\("%s"\).*?timing_type : setup_rising;.*?values\("([-\d.]+)"\)' % re.escape(name), slow, re.S)
+    if not setup:
+        raise ViewError(f"selftest: no setup arc on {name} in the slow Liberty to move")
+    shifted = slow[:setup.start(1)] + f"{float(setup.group(1)) + 0.05:.5f}" + slow[setup.end(1):]
+    wrong_ports = dict(timing, ports=dict(timing["ports"], slow=timing["ports"]["fast"]))
+    wrong_signoff = dict(timing, signoff=dict(timing["signoff"], slow=timing["signoff"]["fast"]))
+    return copies + [
+        (f"the setup arc of {name} 50 ps off in the slow Liberty",
+         (lef_text, def_text, netlist_text, dict(libs, slow=shifted), timing)),
+        ("the fast port table given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_ports)),
+        ("the fast sign-off timing given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_signoff)),
     ]
 
 
@@ -266,7 +512,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--constant", action="append", default=[], metavar="PATTERN",
-                        help="outputs held constant in the views' mode, which have no arc")
+                        help="ports held constant in the views' mode, which have no arc")
+    parser.add_argument("--sdc", help="the views' SDC as written, for periods, uncertainties and loads")
+    parser.add_argument("--ports", action="append", default=[], metavar="CORNER=FILE",
+                        help="the views script's port table of a corner")
+    parser.add_argument("--signoff", action="append", default=[], metavar="CORNER=FILE",
+                        help="the sign-off's sta.tsv of the views' mode at a corner")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
@@ -278,8 +529,26 @@ def main():
             libs[corner] = read(path)
         if set(libs) != set(CORNERS):
             raise ViewError(f"Liberty views for {sorted(libs)}, wanted {sorted(CORNERS)}")
-        views = (read(args.lef), read(args.def_file), read(args.netlist), libs)
+        timing = None
+        if args.sdc or args.ports or args.signoff:
+            timing = {"sdc": read(args.sdc) if args.sdc else "", "ports": {}, "signoff": {}}
+            for key, items in (("ports", args.ports), ("signoff", args.signoff)):
+                for item in items:
+                    corner, _, path = item.partition("=")
+                    if corner not in CORNERS:
+                        raise ViewError(f"unknown corner {corner}")
+                    timing[key][corner] = read(path)
+                if set(timing[key]) != set(CORNERS):
+                    raise ViewError(f"--{key} for {sorted(timing[key])}, wanted {sorted(CORNERS)}")
+            if not args.sdc:
+                raise ViewError("--ports and --signoff need --sdc")
+        views = (read(args.lef), read(args.def_file), read(args.netlist), libs, timing)
         failures = check(*views, constant=args.constant)
+        for corner, compared in sorted(COMPARED.items()):
+            print(f"views: {corner}: {compared['arc']} Liberty arcs compared, largest difference "
+                  f"{compared['setup/hold']:.4f} ns on setup and hold, {compared['output']:.4f} ns on outputs; "
+                  f"{compared['signoff']} port slacks of the sign-off compared, the session's "
+                  f"{compared['below']:+.4f} to {compared['above']:+.4f} ns from them")
         for failure in failures[:40]:
             print(f"views: FAIL {failure}")
         if len(failures) > 40:

@@ -1242,3 +1242,47 @@ proc buffer_macro_outputs {reach buffer_master} {
   puts [format "memory output buffers: %d, worst read path slack %.3f ns before, %.3f ns after" \
     $count $slack_before [macro_read_slack]]
 }
+# per-port timing of this session for check_views: the worst slack at each port bit with the view
+# constraints, then with every external delay set to 0 at the edge of the port's clock
+proc view_port_clock {name} {
+  if {[string match p* $name] || $name eq "irq"} {
+    return pclk
+  }
+  return clk
+}
+
+proc view_slack {port role} {
+  set value [get_property $port slack_$role]
+  if {$value eq "INF" || $value eq "-INF" || $value eq ""} {
+    return "-"
+  }
+  return [format %.5f $value]
+}
+
+proc write_port_timing {path} {
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk} || [get_property $port direction] ni {input output}} {
+      continue
+    }
+    lappend ports $port
+    set sdc($name) [list [view_slack $port max] [view_slack $port min]]
+  }
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock [view_port_clock $name] $port
+    } else {
+      set_output_delay 0 -clock [view_port_clock $name] $port
+    }
+  }
+  set sink [open $path w]
+  puts $sink "# port\tdirection\tclock\tslack max\tslack min\tslack max, delays 0\tslack min, delays 0"
+  foreach port $ports {
+    set name [get_full_name $port]
+    puts $sink [join [list $name [get_property $port direction] [view_port_clock $name] {*}$sdc($name) \
+      [view_slack $port max] [view_slack $port min]] "\t"]
+  }
+  close $sink
+}

@@ -7,14 +7,15 @@ file mkdir $views
 load_libraries $corner
 read_db [stage_file 9_final.odb]
 
-# the timing model would count the port's driving cell into every arc, so the views read the constraints without it
+# the timing model would count the port's driving cell into every arc, so the views read the constraints
+# without it; the derates of the flow are its margin, which the sign-off does not apply, so they go too
 set source [open $::env(SDC_FILE)]
 set text [read $source]
 close $source
 set view_sdc [file join $views dfa_view.sdc]
 set sink [open $view_sdc w]
 foreach line [split $text "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_timing_derate *" $line]} {
     puts $sink $line
   }
 }
@@ -35,3 +36,7 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp [file join $views dfa.sdc]
   file copy -force [stage_file 9_final.spef] [file join $views dfa.spef]
 }
+
+# the timing of each port bit in this session, which check_views holds the Liberty view and the
+# sign-off's port timing to; it resets the external delays, so it comes after every other view
+write_port_timing [file join $views dfa_${corner}_ports.tsv]
