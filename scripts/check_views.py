@@ -26,7 +26,7 @@ port net's own wire inside the block is not added here. The session's slack
 at each port with the SDC's delays lies at most SIGNOFF_ABOVE above and at
 most SIGNOFF_BELOW below the sign-off's: the sign-off drives every input,
 clock ports too, with the SDC's driving cell, which the views leave to the
-chip. The sign-off lists each endpoint's worst path, so an input is compared
+chip, and applies the SDC's 5% derate, which the arcs leave out. The sign-off lists each endpoint's worst path, so an input is compared
 where it starts one of those; every output with an arc is compared. rst_n and
 presetn, bounded by a maximum delay and not by a clock edge, get no numeric
 comparison. A file that is missing or a line that it can't read fails the run.

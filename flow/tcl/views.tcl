@@ -8,7 +8,8 @@ load_libraries $corner
 read_db [stage_file 9_final.odb]
 
 # the timing model would count the port's driving cell into every arc, so the views read the constraints
-# without it; the derates of the flow are its margin, which the sign-off does not apply, so they go too
+# without it; write_timing_model leaves the 5% derate out of the arcs, so the session drops it too and the
+# port timing below is that of the arcs, with the chip's own derate still to come
 set source [open $::env(SDC_FILE)]
 set text [read $source]
 close $source
