@@ -284,8 +284,8 @@ content and protocol, the two cycles of latency that its protocol must allow
 for, and the test of the 384 stage flops, which are left out of the block's
 scan chains. The block team places and times the stages. The first stands
 within 500 um of the west edge and the second within 500 um of the east edge,
-and the bus between them runs on Metal5 through a corridor about 150 um tall
-at mid height that no macro enters. ``bcast_out`` drives a load of up to 25 fF.
+and the bus between them runs on Metal5 through a corridor 162 um tall at mid
+height (612.63 to 774.63 um above the south edge) that no macro enters. ``bcast_out`` drives a load of up to 25 fF.
 
 Both edges meet their budgets of 4.7 ns. At slow, ``bcast_in`` has at least
 2.086 ns of setup slack into the first stage and ``bcast_out`` 2.734 ns after

@@ -555,19 +555,21 @@ are given in the README, from the run named there.
      - Matrices A and V side by side, MX with their pins facing north, with
        the eigensolver between them and the block centre.
    * - south centre
-     - APB, ``irq``, test and clock pins in the gap of about 310 um between the
+     - APB, ``irq``, test and clock pins in the gap between the
        covariance stack and the matrices, with the APB front end, the
        registers and the sequencer above them.
    * - east
      - Correlators and the result FIFO next to the result pins.
    * - mid height
-     - The pass-through corridor, about 150 um tall, which no macro enters.
+     - The pass-through corridor, 162 um tall, which no macro enters.
 
 Channels between facing macro pin edges are at least 60 um, and macros sit
 flush with the core edges. The window banks reach 191.34 um down from the
-north edge and the southern macros reach at most 417.44 um above the south edge
-(two covariance pairs of 2 x 64.36 + 80 um), so the corridor at mid height,
-from about 543 to 693 um, is clear of macros.
+north edge, and the covariance stack reaches 425.00 um above the core's south
+edge (two pairs of 2 x 64.36 + 80 um and 7.56 um between the pairs), so the
+corridor at mid height is clear of macros. In the layout of run r28 the
+corridor runs from 612.63 to 774.63 um above the die's south edge, and the
+south pin gap is 588.22 um wide.
 
 The pass-through bus runs straight from west to east through the corridor on
 Metal5 between the via stacks of the grid, with TopMetal1 only for jogs, so its
