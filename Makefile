@@ -50,7 +50,7 @@ endef
 
 # the whole level from a clean checkout: layout to GDS, hand-off views, the sign-off command and the
 # project's own checks
-SIGNOFF_STEPS = views signoff-run check-views final-macros final-floorplan check-clocks final-scan xsim xsim-rtl
+SIGNOFF_STEPS = views signoff-run check-views final-macros final-floorplan check-clocks final-scan xsim xsim-rtl latency
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -86,10 +86,10 @@ final-floorplan: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(DFA_BUILD)/2_floorplan.odb \
 	  --placed $(DFA_BUILD)/9_final.odb --routed $(DFA_BUILD)/9_final.def
 
-# continuous integration; the simulations of the function groups and of the rtl run beside synthesis,
-# which takes one core for most of its time
+# continuous integration; the simulations of the function groups, of the rtl and of the unit benches
+# run beside synthesis, which takes one core for most of its time
 CI_STEPS = ci-flow ci-early ci-macros ci-floorplan ci-xsim ci-scan
-CI_BESIDE = ci-function ci-xsim-rtl
+CI_BESIDE = ci-function ci-xsim-rtl ci-latency
 
 .PHONY: ci $(CI_BESIDE) $(CI_STEPS)
 
@@ -101,6 +101,9 @@ ci-function:
 
 ci-xsim-rtl:
 	$(MAKE) --no-print-directory xsim-rtl
+
+ci-latency:
+	$(MAKE) --no-print-directory latency
 
 ci-flow:
 	$(MAKE) --no-print-directory place-timing THREADS=$(THREADS)

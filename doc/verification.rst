@@ -5,10 +5,11 @@ Verification
 The engine is verified at RTL by the self-checking top-level testbench
 (``tb/dfa_tb.sv``), which drives only the ports and compares every output beat
 with the reference model, and by the sign-off command, which runs that bench on
-RTL and netlists and judges coverage and mutants. Three checks of the
+RTL and netlists and judges coverage and mutants. Four checks of the
 project's own complete this: a four-state reset simulation of the synthesized
 netlist, a four-state simulation of the RTL over whole acquisitions and core
-resets, and a shift simulation through the scan chains of the placed netlist.
+resets, a shift simulation through the scan chains of the placed netlist, and
+the datapath unit testbenches, which measure the capture and read latencies.
 Their make targets are defined in ``tests/checks.mk``.
 
 .. list-table::
@@ -37,12 +38,323 @@ Their make targets are defined in ``tests/checks.mk``.
      - 8 chains balanced within one flop, each delivering its pattern after
        exactly its length, and a capture that is the same from two random
        start states
+   * - ``latency``
+     - the RTL in ``rtl/``, ``LATENCY_BUILD`` (``build/latency``)
+     - about 2.5 to 3 minutes on 2 cores
+     - ``capture_tb`` and ``datapath_tb`` at ``LAGS`` 4 measure 2 cycles
+       from snapshot valid to window write and 3 cycles from window read
+       address to beam operand, and each of eight copies of the RTL with a
+       register stage added or removed fails its unit testbench
 
 ``CHECK_JOBS`` (2) sets the cores that a target uses. A check that cannot run
 fails: a missing netlist, tool or model file, a build error or a run without
-its pass line all end the target with an error. CI runs ``xsim-rtl`` on the
-RTL and ``xsim`` on the synthesized netlist, and ``make signoff`` runs both
-after the layout.
+its pass line all end the target with an error. CI runs ``xsim-rtl`` and
+``latency`` on the RTL and ``xsim`` on the synthesized netlist, and ``make
+signoff`` runs all three after the layout.
+
+Latencies and throughput
+========================
+
+The specification fixes three cycle counts in its section Sizes and margins
+(Cycle figures): 2 cycles from snapshot valid to window write, 3 cycles from
+window read address to beam operand, and at most 16,000 cycles for one sweep
+of 120 rotations, which the reference model gives as 15,000 (120 slots of 125
+cycles). The table gives what measures each count, where, against what and in
+which run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 18 22
+
+   * - Count
+     - Measured by
+     - Between
+     - Against
+     - Run in
+   * - snapshot valid to window write
+     - ``capture_tb``
+     - ``snap_valid`` at the capture unit's input, and each half at the
+       window's write port and at the write pins of the four banks
+     - 1 cycle for half 0 and 2 for half 1
+     - ``make latency``, CI, ``make signoff``
+   * - snapshot valid to window write
+     - the two assertions of ``dfa_capture``
+     - the capture unit's write outputs and its ``snap_valid`` and
+       ``snap_data`` one and two cycles before
+     - the same counts
+     - the top-level testbench on RTL in the sign-off command (``make
+       bench``, CI, ``make signoff``) and both unit testbenches
+   * - window read address to beam operand
+     - ``datapath_tb``
+     - ``window_read_addr`` at the window's read port, for the beamformer's
+       reads, and the operand registers ``operand_sample`` and
+       ``operand_weight`` inside ``dfa_beam``
+     - 3 cycles, with the channel that the case's window holds
+     - ``make latency``, CI, ``make signoff``
+   * - window read address to beam operand
+     - the assertion of ``dfa_beam``
+     - the step tag that selects channel 0 into the operand registers, and
+       the read address register two cycles before it
+     - the same word
+     - the top-level testbench on RTL in the sign-off command, and
+       ``datapath_tb``
+   * - one sweep
+     - top-level testbench, ``SWEEP_CYCLES``
+     - the register, read over APB after every acquisition
+     - the model's figure and 16,000, and the goal ``bench_max_sweep_cycles``
+       in a whole sign-off run
+     - the sign-off command's bench on RTL (``make bench``, CI) and on
+       netlists (``make signoff``)
+   * - one sweep
+     - top-level testbench, at the ports
+     - the last ``snap_valid`` of a window and the first cycle in which
+       ``res_valid`` offers the first weight beat, in acquisitions of two
+       sweep counts
+     - the model's figure, 16,000 and ``SWEEP_CYCLES``
+     - as ``SWEEP_CYCLES``
+   * - one sweep
+     - ``tb_eigen``
+     - successive ``sweep_mark`` pulses of ``dfa_eigen``
+     - 15,000
+     - ``make -f tests/units/eigen/Makefile`` only
+
+Only the sweep count is measured at the block's ports. The specification
+places no port event at a fixed distance from a window write or a beam
+operand. ``STATUS`` is read over APB with a free number of wait states, the
+passes start every 4,096 cycles whatever the read latency, and the result
+stream follows the fill only after the load, the weight phase and the drain
+of the last pass, whose lengths the specification leaves to the RTL. The two
+latencies therefore rest on the unit testbenches and on the RTL assertions.
+
+Capture latency
+---------------
+
+``capture_tb`` runs ``dfa_capture`` and ``dfa_window`` on the kit's
+behavioural model of the 512x32 macro. It counts cycles from the one in which
+``snap_valid`` is high at the capture input and samples the write port and the
+``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN`` pins of the four banks in the
+middle of each cycle. Each half must be written in cycle 1 (half 0, word
+``2k``) and cycle 2 (half 1, word ``2k+1``), with all four banks enabled on
+the same word and the data that was sent. This is checked for the 256
+snapshots of three fills: one snapshot every second cycle, one every cycle
+with every second dropped, and two or three cycles apart after a reset in the
+middle of a fill. The 512 words are then read back through the read port.
+The data are random, so no model figure is involved.
+
+The assertions of ``dfa_capture`` require, in each cycle in which a registered
+snapshot is accepted, a write of the even word with ``snap_data[127:0]`` of
+the previous cycle and ``snap_valid`` high in that cycle, and in the next
+cycle a write of the odd word of the same snapshot with ``snap_data[255:128]``
+of two cycles before. They look at the capture unit's ports only and do not
+see the window.
+
+A copy of the RTL with a second input register in ``dfa_capture`` was run in
+the top-level testbench (``+test=sweeps``). The assertion stopped the run in
+the first fill. With the stop turned off by
+``+verilator+error+limit``, the assertion failed 1,024 times and every port
+check passed. Only the interval from the last snapshot to the first weight
+beat changed, from 24,393 to 24,394 cycles, which no specified figure fixes.
+
+Read latency
+------------
+
+``datapath_tb`` connects capture, window, covariance, beamformer and
+correlators. In every cycle in which the beamformer reads the window, it
+records the word address at the window's read port. The operand registers are
+inside ``dfa_beam`` and no port carries them, so they are read by their
+hierarchical names. For each count ``d`` from 1 to 6, the sample operands of
+all four beams ``d + j`` cycles after the read of word ``w`` are compared with
+channel ``j`` of ``w``, taken from the window that the script writes from the
+case. The measured latency is the one count at which every comparison holds,
+and the bench prints it as ``FIGURE read_latency``. No such count, or more
+than one, is an error. The weight operands must hold the weight of that
+channel 3 cycles after the read. The script requires a figure of 3 and
+compares every beam output with the reference model.
+
+The bench's older figure ``beam_latency`` (22 cycles from ``pass_start`` to
+the first ``beam_valid``) travels with the step tags and the valid flags, not
+with the data. A stage added to or removed from the window's read data
+register leaves it at 22, so it does not measure the read latency.
+
+The assertion of ``dfa_beam`` requires that the step tag whose channel 0 is
+selected into the operand registers was issued with the same word by the read
+address register two cycles earlier. It compares control with control and
+never looks at the data, so a stage added to or removed from ``dfa_window``'s
+read data register, or added to the data and to the step tags together,
+passes it.
+
+Sweep count
+-----------
+
+The top-level testbench reads ``SWEEP_CYCLES`` after every acquisition of
+every run and requires the model's figure (``sweep_cycles`` of the case's
+``figures.txt``, 15,000) and at most 16,000. The largest value is printed as
+``FIGURE sweep_cycles``, which the sign-off command holds to the goal
+``bench_max_sweep_cycles`` of 16,000. The register is the sequencer's own
+count of the cycles between two sweep marks.
+
+The bench also measures a sweep at the ports. By the specification only phase
+4 depends on the sweep count (``SWEEPS_MINUS_ONE + 1`` sweeps of 120 slots),
+and the timing of an acquisition does not depend on the data. The interval
+from the last ``snap_valid`` of a window to the first cycle in which
+``res_valid`` offers beat 0 of the weight packet therefore differs between
+two acquisitions by exactly the added sweeps. The bench keeps the run's first
+acquisition as the reference. For every later one with another sweep count it
+divides the difference by the difference in sweeps, and requires an integer
+equal to the model's figure, at most 16,000 and equal to ``SWEEP_CYCLES``.
+With the same sweep count the interval must be the same. An acquisition is
+used only if every earlier beat had been transferred before its covariance
+phase could end (8,704 cycles after the last snapshot), so that its first
+weight beat does not wait behind older beats. The figure is the mean over the
+added sweeps. It does not see a first sweep of another length, since every
+acquisition has one.
+
+``tb_eigen`` checks the interval between ``sweep_mark`` pulses of
+``dfa_eigen`` against 15,000. No target of the Makefile and no CI step runs
+it.
+
+Where the assertions are active
+-------------------------------
+
+Verilator 5.046 compiles and enables assertions without ``--assert``. The
+sign-off command builds the top-level testbench without that option and
+without ``--no-assert``, and the generated code holds the assertions of
+``dfa_capture``, ``dfa_beam`` and the other units, so they run in each of the
+twelve bench runs on RTL. A failed assertion prints ``%Error`` and stops the
+run, which the sign-off command counts as a failure. The assertions are absent
+from the gate-level runs, which simulate netlists, from the mutant runs, which
+simulate the RTL as yosys reads it without assertions, and from ``make
+xsim-rtl``, which removes them. The unit testbenches are built with
+``--assert``.
+
+Faulty copies
+-------------
+
+``make latency`` ends with ``tests/units/datapath/faults.py``, which copies
+``rtl/`` under the build folder, changes one register stage in the copy, and
+runs the unit testbench with ``+verilator+error+limit`` so that it reaches its
+own verdict after any failed assertion. The capture copies run ``capture_tb``
+and the read copies ``datapath_tb`` on the case ``workload_a`` at ``LAGS`` 4,
+as in the target's run of the unchanged RTL. A copy passes the self-test only
+if the testbench's latency check fails, and, where the table names an
+assertion, that assertion fails too. A copy that does not build fails the
+self-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 26 22
+
+   * - Copy
+     - Change
+     - Unit testbench
+     - Assertions
+   * - ``capture_stage_added``
+     - second input register in ``dfa_capture``
+     - halves written 2 and 3 cycles after ``snap_valid``, at the port and
+       at the macros
+     - both of ``dfa_capture``, 808 and 807 times
+   * - ``capture_stage_removed``
+     - input register of ``dfa_capture`` removed
+     - halves written 0 and 1 cycles after ``snap_valid``
+     - both of ``dfa_capture``, 808 times each
+   * - ``window_write_stage_added``
+     - write port of ``dfa_window`` registered ahead of the banks
+     - 1 and 2 cycles at the port, 2 and 3 at the macros
+     - none
+   * - ``read_address_stage_added``
+     - second address register in ``dfa_beam``
+     - no count from 1 to 6 holds, 3 cycles wrong for 130,976 of 131,072
+       operands
+     - ``dfa_beam``, 16,384 times
+   * - ``read_address_stage_removed``
+     - address register of ``dfa_beam`` removed
+     - no count holds, 3 cycles wrong for 130,974 operands
+     - ``dfa_beam``, 16,384 times
+   * - ``read_data_stage_added``
+     - second read data register in ``dfa_window``
+     - no count holds, 3 cycles wrong for 16,384 operands (channel 0 of
+       every word)
+     - none
+   * - ``read_data_stage_removed``
+     - read data register of ``dfa_window`` removed
+     - no count holds, 3 cycles wrong for 16,382 operands
+     - none
+   * - ``read_stage_added_in_step``
+     - second read data register in ``dfa_window`` and a third step tag in
+       ``dfa_beam``, so every operand is right one cycle late
+     - read latency 4, ``beam_latency`` 23, every beam output equal to the
+       model (the covariance entries differ, since the covariance reads the
+       same register)
+     - none
+
+The copies of ``dfa_window`` and the last copy pass every assertion. They
+stand in the self-test with no assertion required, and are listed under Known
+weaknesses. Copies whose latency check passes, such as a copy that changes
+only a comment, fail the self-test with a ``MISS`` line.
+
+Results on this revision
+------------------------
+
+``make latency LATENCY_BUILD=build/latency-work/make`` took 2 minutes 46
+seconds (4 minutes 35 seconds of processor time), beside a sign-off run of
+another checkout. Two earlier runs of the target took 2 minutes 16 seconds
+and 2 minutes 22 seconds.
+
+::
+
+    fill every other cycle: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
+    fill every cycle: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
+    fill spacing 2 and 3 after reset: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
+    capture_tb: 9478 checks, 0 errors
+    PASS capture_tb
+    PASS datapath
+    PASS faults: 8 faulty copies, 0 misses
+    LATENCY PASS: capture and read latencies, and every faulty copy caught
+
+The three cases at ``LAGS`` 4 (``workload_a``, ``random``, ``periodic``) each
+gave ``FIGURE read_latency 3`` over 131,072 operand comparisons, with every
+other count from 1 to 6 wrong for at least 130,976 of them, and every beam
+output equal to the model. ``tests/units/datapath/run.py`` with its default
+of all three ``LAGS`` also passed, 12 cases with a read latency of 3, in 67
+seconds.
+
+``signoff run signoff/dfa.toml --only lock,design,bench -j 2`` passed, bench
+16 of 16 items, with ``bench_sweep_cycles`` 15,000. From the last snapshot to
+the first weight beat the interval was 9,393 cycles plus 15,000 per sweep in
+every acquisition used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - Run
+     - Acquisitions compared (sweep counts)
+     - Intervals (cycles)
+     - One sweep at the ports
+   * - ``sweeps``
+     - ``sweeps_max`` (16) with ``sweeps_one`` (1)
+     - 249,393 and 24,393
+     - 15,000
+   * - ``apb``
+     - ``sweeps_one`` (1) with ``workload_c`` (2)
+     - 24,393 and 39,393
+     - 15,000
+   * - ``backpressure``
+     - ``workload_b`` (2) with ``offbroadside`` (6)
+     - 39,393 and 99,393
+     - 15,000
+   * - ``special``
+     - the weak channel (1) with ``zero`` (6)
+     - 24,393 and 99,393
+     - 15,000
+
+Nine more acquisitions in the runs ``workload``, ``rank1``, ``weak``,
+``special``, ``reset_apb`` and ``reset_core`` had the interval of their
+reference at the same sweep count. The runs ``reset_both`` and
+``reset_cycles`` printed no comparison. ``make -f
+tests/units/eigen/Makefile eigen`` with the cases ``workload_b`` and ``zero``
+at 2 sweeps passed (``BENCH PASS``, 894 checks passed in each). None of these
+counts was measured on a netlist in this revision.
 
 Coverage
 ========
@@ -537,9 +849,65 @@ Each check was run once on a bad input and failed as intended.
        before the load phase reset
      - ``ERROR ... reset during load: STATUS 00000011 just before the reset,
        expected phase 3``, ``BENCH FAIL``
+   * - ``sweeps`` run, one sweep at the ports
+     - a copy of ``dfa_sequencer`` in which ``sweep_interval`` restarts at 2,
+       so that ``SWEEP_CYCLES`` reads 15,001
+     - ``ERROR ... sweeps_max: one sweep 15000 cycles at the ports,
+       SWEEP_CYCLES 15001``, besides the register's own check, ``BENCH FAIL``
+   * - ``sweeps`` run, one sweep at the ports
+     - a copy of ``dfa_eigen`` with ``SLOT_LAST`` 125, slots of 126 cycles
+     - ``ERROR ... sweeps_max: 226800 added cycles over 15 added sweeps at the
+       ports, model 15000 a sweep, limit 16000``, besides the register's
+       check and the upper bound on arm to weights, ``BENCH FAIL``
+   * - ``rank1`` run, same sweep count
+     - a copy of ``dfa_eigen`` that runs one sweep more when
+       ``SHIFT_OFFSET`` is not 0
+     - ``ERROR ... rank1_max_offmax: last snapshot to first weight beat 15000
+       cycles longer than in acquisition 0 with the same sweep count``,
+       besides the upper bound on arm to weights, ``BENCH FAIL``. Every beat
+       still matched the model.
+   * - ``latency``, faulty copies
+     - a copy of ``dfa_capture`` and one of ``dfa_beam``, each changing only
+       a comment
+     - ``MISS comment_only_capture: the unit bench's latency check passes
+       it``, ``MISS comment_only_capture: no assertion of dfa_capture.sv
+       fails``, ``MISS comment_only_read: ...``, ``FAIL faults: 2 faulty
+       copies, 3 misses``
+   * - ``latency``
+     - ``PDK_ROOT`` set to a folder without the kit
+     - ``FAIL capture: the bench does not build``, ``LATENCY FAIL: unit
+       benches``, make stops with an error
+
+The copies for the ``sweeps`` and ``rank1`` runs, and the copy of
+``dfa_capture`` run in the top-level testbench under Latencies and
+throughput, were written under ``build/`` and built by Verilator with the
+warning and initialization options of the sign-off command's bench build, the
+kit's SRAM models and ``tests/models/sg13g2_cells.sv``. The unchanged RTL
+passed both runs in that build.
 
 Known weaknesses
 ================
+
+* The assertions of ``dfa_capture`` see only the capture unit's ports, and
+  that of ``dfa_beam`` only its step tags and read address. A stage added to
+  the window's write path or read data register, removed from the read data
+  register, or added to the read data and the step tags together passes every
+  assertion (section Latencies and throughput, Faulty copies). The unit
+  testbenches catch these copies, but the top-level runs in the sign-off
+  command have only the assertions for the latencies, since neither latency
+  can be seen at the ports.
+* The end of the read latency, the operand registers, is read by
+  hierarchical name inside ``dfa_beam``. A change of those names breaks the
+  build of ``datapath_tb``, which fails the target.
+* The latencies are measured on the RTL only, at ``LAGS`` 4 in ``make
+  latency``. The other values of ``LAGS`` run only in ``run.py``'s default
+  run, which no target makes.
+* The sweep at the ports rests on the specification's statement that no
+  phase but the sweeps depends on the sweep count. It is the mean over the
+  added sweeps, so a first sweep of another length goes unseen there, and
+  only the register shows the length of the last sweep.
+* ``tb_eigen``, which checks every sweep interval at ``dfa_eigen``, is run by
+  no target and by no CI step.
 
 * Coverage counts lines and branches, not expressions or toggles.
 * The ``reset_core`` run resets the core at one seeded point in each of the

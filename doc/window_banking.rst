@@ -224,32 +224,31 @@ data register. Because a snapshot takes two write cycles, one that arrives in
 the cycle after an accepted one is dropped and counted (Interface
 specification, section Snapshot input).
 
-The RTL asserts both latencies:
-
-- ``dfa_capture``, the two assertions at the end of the module. In a cycle in
-  which a registered snapshot is accepted, the write must be on at an even
-  word with ``snap_data[127:0]`` of the previous cycle. In the next cycle it
-  must be on at the odd word of the same snapshot with ``snap_data[255:128]``
-  of two cycles before.
-- ``dfa_beam``, the assertion at the end of the module. The word from which
-  the first channel is selected into the operand register must have been
-  requested at that address by the read address register two cycles earlier.
-
-Two datapath unit testbenches, built with assertions enabled, check the
-latencies from outside the units:
+Two datapath unit testbenches, run by ``make latency`` in CI and in ``make
+signoff``, measure the latencies from outside the units:
 
 - ``capture_tb`` (``dfa_capture`` and ``dfa_window`` on the kit's behavioural
-  SRAM model) records the cycle of each half write and requires half 0 one
-  cycle and half 1 two cycles after the snapshot is sent. It does so with
-  snapshots two cycles apart, with snapshots on every cycle (every second one
-  dropped) and with snapshots two or three cycles apart after a reset in
-  mid-fill, and after each fill it reads the 512 words back through the read
-  port.
+  SRAM model) records the cycle of each half write, at the window's write port
+  and at the pins of the four banks, and requires half 0 one cycle and half 1
+  two cycles after the snapshot is sent. It does so with snapshots two cycles
+  apart, with snapshots on every cycle (every second one dropped) and with
+  snapshots two or three cycles apart after a reset in mid-fill, and after
+  each fill it reads the 512 words back through the read port.
 - ``datapath_tb`` (capture, window, covariance, beamformer and correlators)
-  reports the cycles from ``pass_start`` to the first ``beam_valid``, which
-  contain the three read cycles, and every beam output of every pass. Its
-  script holds the cycle count to a fixed expected value and compares the beam
-  outputs with the reference model.
+  records each word address at the window's read port for the beamformer's
+  reads and finds the one delay at which the beamformer's operand registers
+  hold the channels of that word, which must be 3 cycles. It also compares
+  every beam output of every pass with the reference model.
+
+The RTL also asserts both latencies, in the two assertions at the end of
+``dfa_capture`` (the even word written with ``snap_data[127:0]`` of the
+previous cycle, the odd word in the next cycle with ``snap_data[255:128]`` of
+two cycles before) and in the assertion at the end of ``dfa_beam`` (the word
+whose first channel enters the operand register was requested by the read
+address register two cycles earlier). These run in every top-level testbench
+run on RTL. They see only the capture unit's ports and the beamformer's step
+tags, so a stage added to the window's own write or read data path passes
+them, while the unit testbenches catch it.
 
 Their measured figures are given in the Verification document, section
 Latencies and throughput.

@@ -210,6 +210,10 @@ module dfa_tb;
   longint last_weight [64];
   longint first_result [64];
   longint last_result [64];
+  longint offered_weight [64];
+  longint transfer_before_weights [64];
+  longint last_transfer = -1;
+  int sweep_reference = -1;
   int acquisition_slot [64];
   int acquisition_number [64];
   int weight_beats_seen [64];
@@ -282,6 +286,7 @@ module dfa_tb;
                     item.acquisition, case_name[acquisition_slot[item.acquisition]], item.beat,
                     res_last, res_data, item.last, expected_data));
     if (item.beat < 8) weight_beats_seen[item.acquisition]++;
+    last_transfer = cycle;
     if (item.beat == 0) first_weight[item.acquisition] = cycle;
     if (item.beat == 7) last_weight[item.acquisition] = cycle;
     if (item.beat == 8) first_result[item.acquisition] = cycle;
@@ -301,6 +306,11 @@ module dfa_tb;
         if (res_valid === 1'b1) idle_after_core_reset = 1'b0;
         else if (idle_after_core_reset && res_last !== 1'b0) check(1'b0, "res_last left 0 after a core reset before any beat");
         if (stalled) check(res_valid === 1'b1 && {res_last, res_data} === stalled_beat, "stalled result beat changed or withdrawn");
+        if (res_valid === 1'b1 && expected_queue.size() > 0 && expected_queue[0].beat == 0
+            && offered_weight[expected_queue[0].acquisition] < 0) begin
+          offered_weight[expected_queue[0].acquisition] = cycle;
+          transfer_before_weights[expected_queue[0].acquisition] = last_transfer;
+        end
           if (res_valid === 1'b1 && res_ready) take_beat();
         stalled = res_valid === 1'b1 && !res_ready;
         stalled_beat = {res_last, res_data};
@@ -585,6 +595,8 @@ module dfa_tb;
       first_snapshot[id] = -1;
       last_snapshot[id] = -1;
       first_weight[id] = -1;
+      offered_weight[id] = -1;
+      transfer_before_weights[id] = -1;
       last_weight[id] = -1;
       first_result[id] = -1;
       last_result[id] = -1;
@@ -746,6 +758,40 @@ module dfa_tb;
       check(status[4:0] == 5'b00111, $sformatf("STATUS %08h after START, expected busy, filling, phase 1", status));
     endtask
 
+    // No phase but the sweeps depends on the sweep count, so the interval from the last snapshot to
+    // the offer of the first weight beat grows by exactly one sweep per added sweep. It is compared
+    // with the run's first acquisition whose output had emptied before its covariance could end.
+    function automatic void sweep_from_ports(int id, logic [31:0] sweep_register);
+      int slot = acquisition_slot[id];
+      int reference = sweep_reference;
+      longint sweeps = case_sweeps_minus_one[slot] + 1;
+      longint interval = offered_weight[id] - last_snapshot[id];
+      longint reference_sweeps;
+      longint added;
+      longint per_sweep;
+      string name = case_name[slot];
+      if (last_snapshot[id] < 0 || offered_weight[id] < 0 || transfer_before_weights[id] >= last_snapshot[id] + COVARIANCE_CYCLES) return;
+      if (reference < 0) begin
+        sweep_reference = id;
+        return;
+      end
+      reference_sweeps = case_sweeps_minus_one[acquisition_slot[reference]] + 1;
+      added = interval - (offered_weight[reference] - last_snapshot[reference]);
+      $display("acquisition %0d (%s): last snapshot to first weight beat offered %0d cycles at sweep count %0d, against %0d at sweep count %0d in acquisition %0d",
+               id, name, interval, sweeps, interval - added, reference_sweeps, reference);
+      if (sweeps == reference_sweeps) begin
+        check(added == 0, $sformatf("%s: last snapshot to first weight beat %0d cycles longer than in acquisition %0d with the same sweep count",
+                                    name, added, reference));
+        return;
+      end
+      per_sweep = added / (sweeps - reference_sweeps);
+      $display("acquisition %0d (%s): one sweep %0d cycles at the ports", id, name, per_sweep);
+      check(added == per_sweep * (sweeps - reference_sweeps) && per_sweep == longint'(figure_sweep[slot]) && per_sweep <= SWEEP_LIMIT,
+            $sformatf("%s: %0d added cycles over %0d added sweeps at the ports, model %0d a sweep, limit %0d",
+                      name, added, sweeps - reference_sweeps, figure_sweep[slot], SWEEP_LIMIT));
+      check(per_sweep == longint'(sweep_register), $sformatf("%s: one sweep %0d cycles at the ports, SWEEP_CYCLES %0d", name, per_sweep, sweep_register));
+    endfunction
+
     task automatic post_acquisition(int id);
       int slot = acquisition_slot[id];
       longint sweeps = case_sweeps_minus_one[slot] + 1;
@@ -774,6 +820,7 @@ module dfa_tb;
       $display("acquisition %0d (%s): SWEEP_CYCLES %0d, model %0d", id, name, data, figure_sweep[slot]);
       check(data == 32'(figure_sweep[slot]) && data <= SWEEP_LIMIT, $sformatf("%s: SWEEP_CYCLES %0d, model %0d", name, data, figure_sweep[slot]));
       if (int'(data) > max_sweep_figure) max_sweep_figure = int'(data);
+      sweep_from_ports(id, data);
       reg_read(PASS_CYCLES, data);
       check(data == 32'(figure_pass[slot]) && data <= PASS_LENGTH, $sformatf("%s: PASS_CYCLES %0d, model %0d", name, data, figure_pass[slot]));
       if (int'(data) > max_pass_figure) max_pass_figure = int'(data);

@@ -13,7 +13,7 @@ KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 SRAM_MODELS := $(addprefix $(KIT_SRAMS)/,RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
-.PHONY: xsim xsim-rtl scan-sim
+.PHONY: xsim xsim-rtl scan-sim latency
 
 # four-state reset simulation of the synthesized netlist on the kit's models
 xsim:
@@ -72,3 +72,19 @@ scan-sim:
 	@cmp -s build/scan/capture1.txt build/scan/capture2.txt \
 	  || { echo "SCAN FAIL: the captured chains depend on the start state"; exit 1; }
 	@echo "SCAN PASS: captured chains equal from two start states"
+
+# capture and read latencies in the unit benches at LAGS 4, then the same benches on copies of the
+# rtl with one register stage added or removed on either path, each of which must fail
+LATENCY_BUILD ?= build/latency
+
+latency:
+	rm -rf $(LATENCY_BUILD)
+	mkdir -p $(LATENCY_BUILD)
+	timeout 600 $(PYTHON) tests/units/datapath/run.py --build $(LATENCY_BUILD)/units --jobs $(CHECK_JOBS) --lags 4 2>&1 \
+	  | grep -v "^- " | tee $(LATENCY_BUILD)/units.log
+	@grep -qx "PASS capture_tb" $(LATENCY_BUILD)/units.log && grep -qx "PASS datapath" $(LATENCY_BUILD)/units.log \
+	  || { echo "LATENCY FAIL: unit benches"; exit 1; }
+	timeout 900 $(PYTHON) tests/units/datapath/faults.py --build $(LATENCY_BUILD)/faults --jobs $(CHECK_JOBS) 2>&1 \
+	  | grep -v "^- " | tee $(LATENCY_BUILD)/faults.log
+	@grep -q "^PASS faults" $(LATENCY_BUILD)/faults.log || { echo "LATENCY FAIL: faulty copies"; exit 1; }
+	@echo "LATENCY PASS: capture and read latencies, and every faulty copy caught"

@@ -25,6 +25,8 @@ module capture_tb;
   int           sent_count;
   int           lower_cycle [256];
   int           upper_cycle [256];
+  int           macro_lower_cycle [256];
+  int           macro_upper_cycle [256];
   int           fill_done_cycle;
   int           fill_done_pulses;
 
@@ -64,7 +66,9 @@ module capture_tb;
     checks++;
     if (!condition) begin
       errors++;
-      $display("FAIL cycle %0d: %s", cycle, what);
+      if (errors <= 20) begin
+        $display("FAIL cycle %0d: %s", cycle, what);
+      end
     end
   endtask
 
@@ -76,18 +80,46 @@ module capture_tb;
     return value;
   endfunction
 
+  // a half written at the write port or at the macros
+  task automatic record_write(input logic [8:0] word, input logic [127:0] data, input bit at_macros);
+    int k;
+    string where;
+    k = word[8:1];
+    where = at_macros ? " at the macros" : "";
+    if (word[0]) begin
+      if (at_macros) macro_upper_cycle[k] = cycle;
+      else upper_cycle[k] = cycle;
+      check(data == sent_data[k][255:128], $sformatf("upper half of snapshot %0d%s", k, where));
+    end else begin
+      if (at_macros) macro_lower_cycle[k] = cycle;
+      else lower_cycle[k] = cycle;
+      check(data == sent_data[k][127:0], $sformatf("lower half of snapshot %0d%s", k, where));
+    end
+  endtask
+
+  // writes at the macro pins of the four banks
+  logic [3:0]   bank_write;
+  logic [8:0]   bank_addr [4];
+  logic [127:0] bank_data;
+
+  for (genvar b = 0; b < 4; b++) begin : bank_pins
+    assign bank_write[b] = u_window.bank[b].u_sram.u_macro.A_MEN && u_window.bank[b].u_sram.u_macro.A_WEN;
+    assign bank_addr[b] = u_window.bank[b].u_sram.u_macro.A_ADDR;
+    assign bank_data[32*b +: 32] = u_window.bank[b].u_sram.u_macro.A_DIN;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && bank_write != 4'b0000) begin
+      check(bank_write == 4'b1111 && bank_addr[1] == bank_addr[0] && bank_addr[2] == bank_addr[0] && bank_addr[3] == bank_addr[0],
+            $sformatf("banks written apart: enables %b, word %0d", bank_write, bank_addr[0]));
+      record_write(bank_addr[0], bank_data, 1'b1);
+    end
+  end
+
   // write monitor, sampled mid-cycle
   always @(negedge clk) begin
     if (rst_n && win_write) begin
-      int k;
-      k = win_write_addr[8:1];
-      if (win_write_addr[0]) begin
-        upper_cycle[k] = cycle;
-        check(win_write_data == sent_data[k][255:128], $sformatf("upper half of snapshot %0d", k));
-      end else begin
-        lower_cycle[k] = cycle;
-        check(win_write_data == sent_data[k][127:0], $sformatf("lower half of snapshot %0d", k));
-      end
+      record_write(win_write_addr, win_write_data, 1'b0);
     end
     if (rst_n && fill_done) begin
       fill_done_pulses++;
@@ -127,10 +159,29 @@ module capture_tb;
   endtask
 
   task automatic check_fill(input string name);
+    int delay [4];
+    int shortest [4];
+    int longest [4];
+    for (int i = 0; i < 4; i++) begin
+      shortest[i] = 1 << 30;
+      longest[i] = -(1 << 30);
+    end
     for (int k = 0; k < 256; k++) begin
+      delay = '{lower_cycle[k] - sent_cycle[k], upper_cycle[k] - sent_cycle[k],
+                macro_lower_cycle[k] - sent_cycle[k], macro_upper_cycle[k] - sent_cycle[k]};
+      for (int i = 0; i < 4; i++) begin
+        shortest[i] = delay[i] < shortest[i] ? delay[i] : shortest[i];
+        longest[i] = delay[i] > longest[i] ? delay[i] : longest[i];
+      end
       check(lower_cycle[k] == sent_cycle[k] + 1, $sformatf("%s: snapshot %0d lower half in cycle %0d, sent %0d", name, k, lower_cycle[k], sent_cycle[k]));
       check(upper_cycle[k] == sent_cycle[k] + 2, $sformatf("%s: snapshot %0d upper half in cycle %0d, sent %0d", name, k, upper_cycle[k], sent_cycle[k]));
+      check(macro_lower_cycle[k] == sent_cycle[k] + 1,
+            $sformatf("%s: snapshot %0d lower half at the macros in cycle %0d, sent %0d", name, k, macro_lower_cycle[k], sent_cycle[k]));
+      check(macro_upper_cycle[k] == sent_cycle[k] + 2,
+            $sformatf("%s: snapshot %0d upper half at the macros in cycle %0d, sent %0d", name, k, macro_upper_cycle[k], sent_cycle[k]));
     end
+    $display("fill %s: half 0 written %0d to %0d and half 1 %0d to %0d cycles after snap_valid at the write port, %0d to %0d and %0d to %0d at the macros",
+             name, shortest[0], longest[0], shortest[1], longest[1], shortest[2], longest[2], shortest[3], longest[3]);
     check(fill_done_pulses == 1, $sformatf("%s: %0d fill_done pulses", name, fill_done_pulses));
     check(fill_done_cycle == sent_cycle[255] + 3, $sformatf("%s: fill_done in cycle %0d", name, fill_done_cycle));
     check(!filling, $sformatf("%s: still filling", name));
@@ -157,6 +208,8 @@ module capture_tb;
     for (int k = 0; k < 256; k++) begin
       lower_cycle[k] = -1;
       upper_cycle[k] = -1;
+      macro_lower_cycle[k] = -1;
+      macro_upper_cycle[k] = -1;
     end
   endtask
 

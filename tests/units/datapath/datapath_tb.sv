@@ -202,6 +202,74 @@ module datapath_tb #(
     end
   end
 
+  // read latency, window read port to operand registers
+  // the operand registers reach no port, so they are read by name inside dfa_beam. The
+  // latency is the one count d at which every operand d+j cycles after a read is channel j.
+  localparam int LATENCY_LOW = 1;
+  localparam int LATENCY_HIGH = 6;
+
+  int read_word [int];
+  int latency_compares [LATENCY_LOW:LATENCY_HIGH];
+  int latency_mismatches [LATENCY_LOW:LATENCY_HIGH];
+  int operand_weight_errors = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && beam_read && window_read) begin
+      read_word[cycle] = int'(window_read_addr);
+    end
+    for (int d = LATENCY_LOW; d <= LATENCY_HIGH; d++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (rst_n && read_word.exists(cycle - d - j)) begin
+          int word;
+          logic [15:0] sample;
+          bit differs;
+          word = read_word[cycle - d - j];
+          sample = window_words[word >> 1][128 * (word & 1) + 16 * j +: 16];
+          differs = 1'b0;
+          for (int b = 0; b < 4; b++) begin
+            differs |= u_beam.operand_sample[b] !== sample;
+            if (d == 3 && u_beam.operand_weight[b] !== weight_words[16 * b + 8 * (word & 1) + j]) begin
+              operand_weight_errors++;
+              if (operand_weight_errors <= 5) begin
+                fail($sformatf("beam %0d weight operand %h, 3 cycles after the read of word %0d, expected channel %0d weight %h",
+                               b, u_beam.operand_weight[b], word, 8 * (word & 1) + j, weight_words[16 * b + 8 * (word & 1) + j]));
+              end
+            end
+          end
+          latency_compares[d]++;
+          if (differs) begin
+            latency_mismatches[d]++;
+          end
+        end
+      end
+    end
+    if (read_word.exists(cycle - LATENCY_HIGH - 8)) begin
+      read_word.delete(cycle - LATENCY_HIGH - 8);
+    end
+  end
+
+  task automatic report_read_latency();
+    int measured;
+    int agreeing;
+    agreeing = 0;
+    measured = -1;
+    for (int d = LATENCY_LOW; d <= LATENCY_HIGH; d++) begin
+      $fdisplay(log_file, "READLATENCY %0d %0d %0d", d, latency_compares[d], latency_mismatches[d]);
+      if (latency_compares[d] > 0 && latency_mismatches[d] == 0) begin
+        agreeing++;
+        measured = d;
+      end
+    end
+    if (agreeing != 1) begin
+      fail($sformatf("read latency undecided: %0d counts from %0d to %0d match every read", agreeing, LATENCY_LOW, LATENCY_HIGH));
+      measured = -1;
+    end
+    if (operand_weight_errors > 0) begin
+      fail($sformatf("%0d weight operands differ 3 cycles after their read", operand_weight_errors));
+    end
+    $fdisplay(log_file, "FIGURE read_latency %0d", measured);
+  endtask
+
   // lag sums in full as they complete, read inside the correlator because a
   // peak keeps only bits 26 to 11 of them
   int acquisition_number = 0;
@@ -378,6 +446,7 @@ module datapath_tb #(
         $fdisplay(log_file, "PEAK %0d %0d %0d %0d %0d", acquisition, b, peak_power[b], peak_offset[b], detected[b]);
       end
     end
+    report_read_latency();
     $fdisplay(log_file, "ERRORS %0d", errors);
     $fdisplay(log_file, "END");
     $fclose(log_file);

@@ -9,30 +9,35 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import dfa_model as model
 
-BUILD = os.path.join(ROOT, "build", "datapath")
 BENCH = os.path.join(ROOT, "tests", "units", "datapath")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 
-# start to done of the covariance, pass_start to the first beam_valid, and the
-# last pass_start to the correlator's done
-FIGURES = dict(covariance_cycles=8713, beam_latency=22, correlator_done=4103)
+# start to done of the covariance, pass_start to the first beam_valid, the last
+# pass_start to the correlator's done, and the window read address to the beam operand
+FIGURES = dict(covariance_cycles=8713, beam_latency=22, correlator_done=4103, read_latency=3)
 
-VERILATOR = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-DFUNCTIONAL", "-j", "4"]
+VERILATOR = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-DFUNCTIONAL"]
+
+# output folder, build jobs and rtl folder, set from the command line
+settings = dict(build=os.path.join(ROOT, "build", "datapath"), jobs=2, rtl=os.path.join(ROOT, "rtl"))
 
 
 def build(top, sources, name, parameters=()):
-    folder = os.path.join(BUILD, name)
+    folder = os.path.join(settings["build"], name)
     os.makedirs(folder, exist_ok=True)
-    command = VERILATOR + ["--top-module", top, "-Mdir", folder, "-o", top]
+    command = VERILATOR + ["-j", str(settings["jobs"]), "--top-module", top, "-Mdir", folder, "-o", top]
     command += [f"-G{key}={value}" for key, value in parameters]
     command += sources
     with open(os.path.join(folder, "build.log"), "w") as log:
-        subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT)
+        done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if done.returncode != 0:
+        print(f"FAIL {name}: the bench does not build, see {folder}/build.log")
+        return None
     return os.path.join(folder, top)
 
 
 def rtl(*names):
-    return [os.path.join(ROOT, "rtl", name + ".sv") for name in names]
+    return [os.path.join(settings["rtl"], name + ".sv") for name in names]
 
 
 def sram_models(*shapes):
@@ -40,14 +45,26 @@ def sram_models(*shapes):
     return [os.path.join(SRAM, name) for name in names + ["RM_IHPSG13_1P_core_behavioral_bm_bist.v"]]
 
 
-def run_capture():
+def simulate(binary, plusargs=()):
+    try:
+        result = subprocess.run([binary, *plusargs], capture_output=True, text=True, cwd=os.path.dirname(binary),
+                                timeout=300)
+    except subprocess.TimeoutExpired:
+        return 1, f"{binary}: time-out after 300 s"
+    return result.returncode, (result.stdout + result.stderr).strip()
+
+
+def run_capture(plusargs=(), show=True):
     binary = build("capture_tb",
                    [os.path.join(BENCH, "capture_tb.sv")]
                    + rtl("dfa_capture", "dfa_window", "dfa_sram_1p512x32") + sram_models("512x32"),
                    "capture")
-    result = subprocess.run([binary], capture_output=True, text=True, cwd=os.path.dirname(binary))
-    print(result.stdout.strip())
-    return result.returncode == 0 and "PASS capture_tb" in result.stdout and "%Error" not in result.stdout
+    if binary is None:
+        return False, "capture_tb does not build"
+    code, output = simulate(binary, plusargs)
+    if show:
+        print("\n".join(line for line in output.splitlines() if not line.startswith("- "))[-4000:])
+    return code == 0 and "PASS capture_tb" in output and "%Error" not in output, output
 
 
 def weights_from_expected(path):
@@ -90,7 +107,7 @@ def periodic_case(seed):
 
 
 def prepare(name, window, weights, header, threshold_rule):
-    folder = os.path.join(BUILD, "cases", name)
+    folder = os.path.join(settings["build"], "cases", name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "window.hex"), "w") as handle:
         for snapshot in window:
@@ -196,62 +213,85 @@ def compare(folder, lags, expected):
     return problems, summary
 
 
-def main():
-    parser = argparse.ArgumentParser(description="datapath unit benches against the reference model")
-    parser.add_argument("--lags", type=int, nargs="+", default=[4, 8, 16])
-    parser.add_argument("--skip-capture", action="store_true")
-    arguments = parser.parse_args()
-
-    failures = []
-    if not arguments.skip_capture:
-        if not run_capture():
-            failures.append("capture_tb")
-
-    cases = []
+def named_cases():
+    cases = {}
     for name in ("workload_a", "workload_c", "rank1_max_off0"):
         folder = os.path.join(ROOT, "tests", "cases", name)
         window = model.read_window(os.path.join(folder, "window.hex"))
         weights = weights_from_expected(os.path.join(folder, "expected.hex"))
         header = model.read_config(os.path.join(folder, "config.txt"))["header"]
-        cases.append((name, window, weights, header))
-    window, weights, header = random_case(7)
-    cases.append(("random", window, weights, header))
-    window, weights, header = extreme_case()
-    cases.append(("extreme", window, weights, header))
-    window, weights, header = periodic_case(3)
-    cases.append(("periodic", window, weights, header))
+        cases[name] = (window, weights, header)
+    cases["random"] = random_case(7)
+    cases["extreme"] = extreme_case()
+    cases["periodic"] = periodic_case(3)
+    return cases
 
-    # threshold equal to beam 1's peak, so >= is exercised on both sides
-    def threshold_rule(peak_power):
-        return peak_power[1]
 
+# threshold equal to beam 1's peak, so >= is exercised on both sides
+def threshold_rule(peak_power):
+    return peak_power[1]
+
+
+def run_datapath(lags, names, plusargs=(), show=True):
     sources = [os.path.join(BENCH, "datapath_tb.sv")]
     sources += rtl("dfa_capture", "dfa_window", "dfa_covariance", "dfa_beam", "dfa_correlator",
                    "dfa_sram_1p512x32", "dfa_sram_1p64x64")
     sources += sram_models("512x32", "64x64")
-    for lags in arguments.lags:
-        binary = build("datapath_tb", sources, f"lags{lags}", [("LAGS", lags)])
-        selected = cases if lags == 8 else [cases[0], cases[3], cases[5]]
-        for number, (name, window, weights, header) in enumerate(selected):
-            folder, threshold, expected = prepare(f"{name}_lags{lags}", window, weights, header, threshold_rule)
-            if os.path.exists(os.path.join(folder, "sim.log")):
-                os.remove(os.path.join(folder, "sim.log"))
-            result = subprocess.run([binary, f"+case={folder}", f"+header={header:08x}",
-                                     f"+threshold={threshold:08x}", f"+seed={11 + 7 * number + lags}"],
-                                    capture_output=True, text=True, cwd=os.path.dirname(binary))
-            problems, summary = compare(folder, lags, expected)
-            if result.returncode != 0 or "%Error" in result.stdout or "%Error" in result.stderr:
-                problems.append("simulation error: " + (result.stdout + result.stderr).strip()[-800:])
-            status = "PASS" if not problems else "FAIL"
-            print(f"{status} {name} LAGS {lags}: 136x2 covariance entries ({summary.get('cov_errors')} wrong), "
-                  f"{summary.get('beam_values')} beam values ({summary.get('beam_errors')} wrong), "
-                  f"{summary.get('sum_values')} lag sums ({summary.get('sum_errors')} wrong), "
-                  f"peaks {expected['peak_power']} offsets {expected['peak_offset']} "
-                  f"detected {expected['detected']}, figures {summary.get('figures')}")
-            for problem in problems:
-                print("   ", problem)
-            if problems:
-                failures.append(f"{name} LAGS {lags}")
+    binary = build("datapath_tb", sources, f"lags{lags}", [("LAGS", lags)])
+    if binary is None:
+        return [f"LAGS {lags} build"], ""
+    cases = named_cases()
+    failures = []
+    outputs = []
+    for number, name in enumerate(names):
+        window, weights, header = cases[name]
+        folder, threshold, expected = prepare(f"{name}_lags{lags}", window, weights, header, threshold_rule)
+        if os.path.exists(os.path.join(folder, "sim.log")):
+            os.remove(os.path.join(folder, "sim.log"))
+        code, output = simulate(binary, [f"+case={folder}", f"+header={header:08x}",
+                                         f"+threshold={threshold:08x}", f"+seed={11 + 7 * number + lags}", *plusargs])
+        outputs.append(output)
+        problems, summary = compare(folder, lags, expected)
+        if code != 0 or "%Error" in output:
+            errors = [line for line in output.splitlines() if "%Error" in line]
+            problems.append(f"simulation error: {len(errors)} error lines, the first: "
+                            + (errors[0] if errors else output[-800:]))
+        status = "PASS" if not problems else "FAIL"
+        if not show:
+            continue
+        print(f"{status} {name} LAGS {lags}: 136x2 covariance entries ({summary.get('cov_errors')} wrong), "
+              f"{summary.get('beam_values')} beam values ({summary.get('beam_errors')} wrong), "
+              f"{summary.get('sum_values')} lag sums ({summary.get('sum_errors')} wrong), "
+              f"peaks {expected['peak_power']} offsets {expected['peak_offset']} "
+              f"detected {expected['detected']}, figures {summary.get('figures')}")
+        for problem in problems[:12]:
+            print("   ", problem)
+        if problems:
+            failures.append(f"{name} LAGS {lags}")
+    return failures, "\n".join(outputs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="datapath unit benches against the reference model")
+    parser.add_argument("--lags", type=int, nargs="+", default=[4, 8, 16])
+    parser.add_argument("--cases", nargs="+", help="cases at every LAGS (default: all six at LAGS 8, three at the others)")
+    parser.add_argument("--skip-capture", action="store_true")
+    parser.add_argument("--capture-only", action="store_true")
+    parser.add_argument("--build", default=settings["build"])
+    parser.add_argument("--jobs", type=int, default=settings["jobs"])
+    parser.add_argument("--rtl", default=settings["rtl"])
+    arguments = parser.parse_args()
+    settings.update(build=os.path.abspath(arguments.build), jobs=arguments.jobs, rtl=os.path.abspath(arguments.rtl))
+
+    failures = []
+    if not arguments.skip_capture:
+        if not run_capture()[0]:
+            failures.append("capture_tb")
+
+    every = list(named_cases())
+    for lags in [] if arguments.capture_only else arguments.lags:
+        names = arguments.cases or (every if lags == 8 else ["workload_a", "random", "periodic"])
+        failures += run_datapath(lags, names)[0]
 
     if failures:
         print("FAIL datapath:", ", ".join(failures))
