@@ -196,10 +196,11 @@ checks 46 minutes more.
 | `make place-timing` | placed timing report |
 | `make early` | `signoff run --early` on the placed database |
 | `make views` | GDS, LEF abstract, Liberty, SPEF for slow, typical and fast, netlist and the SDC of each mode in `build/dfa/views` (`doc/integration.rst`, Hand-off views) |
-| `make check-views` | the views held to the final DEF and netlist, with its self-test on faulty copies |
+| `make check-views` | the views held to the final DEF and netlist, each Liberty view's arcs to its session's port timing and that to the sign-off's port slacks (tolerances in `doc/integration.rst`, Hand-off views), with its self-test on faulty copies; run after the sign-off run |
 | `make check-macros`, `make check-floorplan`, `make check-clocks` | the project's own layout checks |
 | `make xsim`, `make xsim-rtl`, `make scan-sim` | the four-state reset simulation of the netlist, the four-state simulation of the RTL and the scan shift simulation |
-| `make signoff` | the whole level from a clean checkout to GDS and views, the full sign-off run and the project's own checks on the final layout; with `RECORD=1` the sign-off run records its figures in `runs/signoff.csv` |
+| `make latency` | the capture and read latencies in the datapath unit benches, with a self-test of RTL copies that must fail (`doc/verification.rst`, Latencies and throughput) |
+| `make signoff` | the whole level from a clean checkout to GDS and views, the full sign-off run and the project's own checks on the final layout; with `RECORD=1` the sign-off run records its figures in `runs/signoff.csv`, with `RELEASE=1` it is a release run (`signoff run --release`) |
 | `make picture` | the layout pictures in `runs/` |
 | `make ci` | all that CI runs |
 
@@ -218,6 +219,6 @@ placement and routing repeat exactly only at one thread count.
 | `model/` | reference model and vector generator |
 | `flow/` | platform generator, ORFS synthesis settings, SDC by mode, Tcl stages |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the port timing table of the integration notes and the layout picture |
 | `doc/` | specification, interface, design review, verification, window banking, integration notes |
 | `runs/` | run table, run records, layout picture and worst paths |
