@@ -12,7 +12,8 @@ Direction-finding acquisition engine specification, section I/O budgets, and
 the chip's neighbours must stay within them.
 
 Figures in these notes come from the sign-off of run r28 unless another run
-is named. They rest on the kit's timing models of the standard cells and
+is named. Run r29, which built release 1.0, and the release run r30 on its
+layout gave the same figures to the digit. They rest on the kit's timing models of the standard cells and
 SRAMs at the slow, typical and fast corners. The SRAMs' fast model is
 characterized at -55 C against the cells' -40 C, and the SRAMs' power comes
 from their typical model alone, so hold at fast and the memory power are
@@ -362,8 +363,8 @@ renamed netlist port, no clock-to-output arc, a setup arc 50 ps off, the fast
 corner's port table and the fast corner's sign-off timing each given as the
 slow corner's) and fails unless every copy fails.
 
-On r28's final database, with the port tables written by the views script of
-this revision, the check passed and every faulty copy failed. The largest
+In run r29 (and before it on r28's final database, which is the same) the
+check passed and every faulty copy failed. The largest
 differences were 0.0896 ns on an output arc at slow (0.0468 ns at typical,
 0.0242 ns at fast) and below 0.1 ps on setup and hold arcs. The session's
 port slacks lay 0.040 ns below to 0.458 ns above the sign-off's at slow.

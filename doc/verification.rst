@@ -353,8 +353,12 @@ Nine more acquisitions in the runs ``workload``, ``rank1``, ``weak``,
 reference at the same sweep count. The runs ``reset_both`` and
 ``reset_cycles`` printed no comparison. ``make -f
 tests/units/eigen/Makefile eigen`` with the cases ``workload_b`` and ``zero``
-at 2 sweeps passed (``BENCH PASS``, 894 checks passed in each). None of these
-counts was measured on a netlist in this revision.
+at 2 sweeps passed (``BENCH PASS``, 894 checks passed in each). The capture and
+read latencies were not measured on a netlist. In the release run r30 the
+sign-off command's gate-level runs of the synthesized and final netlists
+printed one sweep of 15,000 cycles at the ports in each of the runs
+``sweeps``, ``apb``, ``backpressure`` and ``special`` (32 lines, every one
+15,000), and its bench on RTL did the same.
 
 Coverage
 ========

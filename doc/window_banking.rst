@@ -113,9 +113,8 @@ matrices, from the same DEF.
      - 685.49 x 219.77
 
 The floorplan script computes every place from the fixed outline and the macro
-sizes, and neither has changed since run r28, so later runs are expected to
-place the macros the same way. This page has not been compared with the
-layout of any later run.
+sizes. The final DEF of run r29, which built release 1.0, is byte for byte r28's,
+so these places are those of the release.
 
 Address and bit map
 ===================

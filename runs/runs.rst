@@ -364,6 +364,28 @@ Instances count every placed instance, macros included.
      - 1,580,048 (sign-off ``cell_area_um2``)
      - 98,400 placed cells (sign-off)
      - slow stages from 0.8 ns of edge, a fourth routed round, converged from setup 0 as extracted (8217dcd); 14 threads
+   * - r29
+     - ``make signoff THREADS=14 RELEASE=1`` in a clean checkout at c74cbe1 (empty pending list), taking in no commit
+     - final database, GDS, views, a release sign-off run and the project's own checks, all by ``make signoff``: SIGNOFF PASS, 30 passed; 9 of 9 make steps
+     - as r28 at every stage, to the digit; +0.036 final and at sign-off
+     - as r28
+     - as r28; sign-off +0.100 fast in func, capture and shift
+     - 0, without the overflow allowance
+     - as r28: 0 markers after every routing, the same antenna rounds; sign-off ``routing``, ``lvs``, ``drc`` (the kit's main rules) and ``antenna`` pass
+     - 1,580,048 (sign-off ``cell_area_um2``)
+     - 98,400 placed cells (sign-off)
+     - views with a port table a corner, check-views against the sign-off's port timing, the withdrawn macro checked in the views (c74cbe1); the flow's stages unchanged from r28
+   * - r30
+     - ``signoff run signoff/dfa.toml --release -j 6`` at b1a0b70 on r29's final database and GDS
+     - SIGNOFF PASS, 30 passed; the release run of release 1.0
+     - +0.036 (sign-off)
+     - 0
+     - +0.100 fast (sign-off)
+     - not run (r29's layout)
+     - sign-off ``routing``, ``lvs``, ``drc`` (the kit's main rules) and ``antenna`` pass
+     - 1,580,048
+     - 98,400
+     - the bench of b1a0b70, with one sweep measured at the ports (2c0e558), on r29's layout
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after
@@ -459,6 +481,13 @@ database, and sign-off is the ``slack`` check.
      - -1.489, +0.045; second round -0.213, +0.040; third round -0.012, +0.044; fourth round +0.036, converged
      - +0.036
      - +0.036 (SIGNOFF PASS)
+   * - r29
+     - -0.313
+     - -1.283, -0.008
+     - -1.754, -0.344
+     - as r28 in every round
+     - +0.036
+     - +0.036 (SIGNOFF PASS, a release run); r30 on its layout +0.036 (SIGNOFF PASS, release)
 The records of the runs that decided something are the other files in this
 folder: ``first_synthesis.rst`` (size and LAGS), ``placed_timing.rst`` (the
 adders, fanout trees and product stages), ``yosys_reading.rst`` (the bench
@@ -473,13 +502,48 @@ stack), ``reset_recovery.rst`` (the staged core reset) and
 in red) from r14, ``r17_worst_paths.txt`` and ``r17_final.png`` (the final
 GDS, no marker left) from r17, and ``r20_worst_paths.txt`` (written by
 ``scripts/worst_paths.py`` from r20's sign-off run), ``r23_worst_paths.txt``
-from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, ``r25_worst_paths.txt`` from r25's, and
+from r23's sign-off run, ``r24_worst_paths.txt`` from r24's, ``r25_worst_paths.txt`` from r25's, ``r29_worst_paths.txt`` from r29's, and
 ``final.png`` and ``final_small.png`` (drawn by ``scripts/layout_boxes.tcl``
 and ``scripts/layout_picture.py``, the commands of ``make picture``, by unit)
 from r28 (r25's until r28 replaced them), and ``r27t_worst_paths.txt`` and ``r27t_final.png`` (drawn the same
 way, 900 pixels wide) from trial r27t's layout and its sign-off run with
 ``--only``, and ``r27u_worst_paths.txt`` from trial r27u's, and ``r28_worst_paths.txt`` from run r28's sign-off run. ``memory_outputs.rst`` gives the memory
 output buffers.
+
+Run r29 is ``make signoff THREADS=14 RELEASE=1`` in a clean checkout at
+c74cbe1 with ``build/`` empty and the pending list empty, 14 threads, taking
+in no commit. Its sign-off step is a release run. It ended ``SIGNOFF PASS
+dfa: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(``record`` compared 17 of 17 items with r28's ``signoff.csv``) and make's
+nine steps passed (views, the sign-off run, check-views, the macro,
+floorplan and clock checks, the scan shift simulation and both four-state
+simulations), in 3 h 51 min: synthesis to the GDS 2 h 53 min, views 7
+minutes, the sign-off run 42 minutes with r30 beside it, the project's own
+checks 10 minutes. Every stage log up to the final database equals r28's
+once the checkout's path and the tools' time and memory figures are taken out, the final DEF is byte for byte
+r28's, the final netlist equals r28's once its header is left out, and every figure of the sign-off's report equals r28's but the RTL
+simulation's time. ``r29_worst_paths.txt`` is from its sign-off run and is
+r28's with the run's name changed. check-views compared 1,359 Liberty arcs a
+corner (largest differences below 0.1 ps on setup and hold, 0.0896 ns on an
+output at slow) and 1,647 to 1,649 port slacks a corner with the sign-off's
+(the views' sessions 0.040 ns below to 0.458 ns above them at slow), and
+every one of its ten faulty copies failed. The withdrawn-macro check read ten
+files, the views' netlist, GDS, LEF and three Liberty files among them.
+
+Run r30 is ``signoff run signoff/dfa.toml --release -j 6 --out
+build/signoff/release`` in a clean checkout at b1a0b70, whose ``build/dfa``
+held only r29's ``1_synth.v`` and final files (database, GDS, DEF, netlist,
+SPEF), started once r29's GDS was written and run beside r29's sign-off. The
+commits from c74cbe1 to b1a0b70 change no file that a stage of the flow reads
+(the latency target and unit benches, the top-level bench's sweep at the
+ports, the documents, comments of the view check and views script, and the
+port timing table's script), so r29's layout is that of b1a0b70. It ended
+``SIGNOFF PASS dfa: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`` in 52 minutes, with every figure equal to r29's, ``record`` 17 of 17,
+and ``drc`` noting that the kit's extra rules are not run in a release of over
+10,000 cells and that density was not checked. Its bench and gate-level runs
+used the bench of b1a0b70 and measured one sweep at the ports as 15,000 cycles.
+It is the release run of release 1.0.
 
 Run r28 is ``make signoff THREADS=14 RECORD=1`` in a clean checkout at
 c0c8608 with ``build/`` empty and the pending list empty, 14 threads, taking
