@@ -537,7 +537,9 @@ SPEF), started once r29's GDS was written and run beside r29's sign-off. The
 commits from c74cbe1 to b1a0b70 change no file that a stage of the flow reads
 (the latency target and unit benches, the top-level bench's sweep at the
 ports, the documents, comments of the view check and views script, and the
-port timing table's script), so r29's layout is that of b1a0b70. It ended
+port timing table's script), so r29's layout is that of b1a0b70. The latency
+target, a step of ``make signoff`` from b1a0b70 on, was not run in r29 or r30;
+the CI dry run at 2c0e558 passed it. It ended
 ``SIGNOFF PASS dfa: 30 passed; not applicable: frozen, rebuilt, levels,
 faults`` in 52 minutes, with every figure equal to r29's, ``record`` 17 of 17,
 and ``drc`` noting that the kit's extra rules are not run in a release of over

@@ -28,9 +28,12 @@ and make's nine steps (views, the sign-off run, the view check, the macro,
 floorplan and clock checks, the scan shift simulation on the final netlist
 and both four-state simulations) passed, 9 of 9, in 3 h 51 min. Run r30,
 `signoff run signoff/dfa.toml --release` at b1a0b70 on r29's final database
-and GDS, ended `SIGNOFF PASS dfa: 30 passed` with the same figures: the
-commits after c74cbe1 change no file that a stage of the flow reads, and add
-the latency target, the bench's sweep at the ports and the documents. Setup
+and GDS, ended `SIGNOFF PASS dfa: 30 passed` with the same figures. The
+commits from c74cbe1 to b1a0b70 change no file that the stages up to the GDS
+read, touch the views script and the view check in comments only, and add
+the bench's sweep at the ports, the documents and the latency target. That
+target is a step of `make signoff` from b1a0b70 on, so r29 did not run it;
+CI runs it too, and the CI dry run at 2c0e558 passed it. Setup
 at slow in func is +0.036 ns (`u_eigen.u_angle.y_shift_low_inverse[1]` to
 `u_eigen.u_angle.x[31]`), hold +0.100 ns at fast in func, capture and shift,
 no router marker, no antenna net, no LVS difference, no pin over a Liberty
