@@ -207,7 +207,8 @@ on the RTL, the four-state simulation of the RTL and the latency target
 one core busy for most of its time and the simulations would otherwise wait
 for it. Each of those prints its log when it ends. The run ends with a line
 `N passed, N failed`. A CI dry run at 2c0e558 took 24 minutes at 4 threads,
-beside run r29, and passed 9 of 9 steps. CI stops at
+beside run r29, and passed 9 of 9 steps, and one at 91ba46d (the records of
+release 1.0) took 19 minutes at 8 threads and passed 9 of 9. CI stops at
 placement, since the layout to GDS takes about three hours (r29 at 14 threads:
 synthesis to the routed database in 1 h 1 min, the four routed rounds 1 h 49 min,
 the final stage and GDS 3 minutes) and the views, the sign-off run and the
