@@ -1,9 +1,10 @@
 DFA_BUILD ?= build/dfa
 FLOW_STAGES = $(MAKE) --no-print-directory -f flow/stages.mk DFA_BUILD=$(DFA_BUILD) THREADS=$(THREADS)
 
-.PHONY: platform synth floorplan scan grid place place-timing power-sources cts grt route eco final gds views check-clocks flow check-macros check-floorplan early picture
+.PHONY: platform synth floorplan scan grid place place-timing power-sources cts grt route eco final gds views check-clocks eco-place eco-route eco-final eco-gds eco-deck eco-views eco-check-clocks flow check-macros check-floorplan early picture
 
-platform synth floorplan scan grid place place-timing power-sources cts grt route eco final gds views check-clocks:
+platform synth floorplan scan grid place place-timing power-sources cts grt route eco final gds views check-clocks \
+  eco-place eco-route eco-final eco-gds eco-deck eco-views eco-check-clocks:
 	$(FLOW_STAGES) $@
 
 flow: place-timing

@@ -161,3 +161,5 @@ script:
 check-clocks: $(DFA_BUILD)/9_final.odb
 	$(foreach corner,slow typ fast,CLOCK_CORNER=$(corner) CLOCK_ODB=$(DFA_BUILD)/9_final.odb CLOCK_SPEF=$(DFA_BUILD)/9_final.spef \
 	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_$(corner).log | grep -v '^\[INFO' &&) true
+
+include eco/eco.mk

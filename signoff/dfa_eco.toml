@@ -1,0 +1,36 @@
+# release 1.1: antenna diodes and spare cells on release 1.0's final database
+include = ["signoff/dfa.limits.toml", "signoff/dfa.common.toml"]
+name = "dfa_eco"
+# the release 1.0 rtl with the assertions of release 1.1, written by make eco-rtl
+design = "$layout/design.json"
+patience = 3
+
+[vars]
+layout = "build/dfa_eco"
+start = "build/dfa"
+
+[files]
+synth = "$start/1_synth.v"
+odb = "$layout/9_final.odb"
+gds = "$layout/9_final.gds"
+
+[decks]
+# as for release 1.0, the kit's extra rule decks are left out here and run by make drc-extra
+extra_rules = false
+# the kit's antenna deck with a driver's diffusion counted only where the layers judged join it,
+# written by make eco-deck
+own = ["$layout/decks/antenna_strict.drc"]
+
+[frozen]
+start = "$start/9_final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+except = ["spare_*", "eco_antenna_*", "FILLER_*"]
+reason = "the change adds antenna diodes (eco_antenna_*) and tied spare cells (spare_*) in free sites, and nothing else; fill cells (FILLER_*) are taken out and placed again around them"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
