@@ -16,6 +16,13 @@ Checks, each of which fails the run:
     port timing of the session that wrote it (the views script's table of
     each port bit's slack), and that table against the sign-off's port timing
     at the same corner, within the tolerances below.
+  - with --odb, each LEF pin's antenna lines against values measured on the
+    final database in openroad -python: the gate area (ANTENNAGATEAREA) and
+    diffusion area (ANTENNADIFFAREA) of the masters' pins on its net, and
+    the net's wire area by routing layer (ANTENNAPARTIALMETALAREA) and via
+    cut area by cut layer (ANTENNAPARTIALCUTAREA). A pin must carry exactly
+    the statements whose measured value is above zero, each within
+    ANTENNA_TOLERANCE. A LEF with antenna lines and no --odb fails.
 
 Tolerances, in ns. A setup or hold arc of an input equals the session's slack
 with the external delay at 0 (setup: period - setup uncertainty - slack; hold:
@@ -29,19 +36,32 @@ clock ports too, with the SDC's driving cell, which the views leave to the
 chip, and applies the SDC's 5% derate, which the arcs leave out. The sign-off lists each endpoint's worst path, so an input is compared
 where it starts one of those; every output with an arc is compared. rst_n and
 presetn, bounded by a maximum delay and not by a clock edge, get no numeric
-comparison. A file that is missing or a line that it can't read fails the run.
+comparison. Antenna areas, in um2, agree within ANTENNA_TOLERANCE, below the
+area of one 5 nm grid step of the narrowest wire (0.0008 um2 on Metal1) and
+far below any cell pin's gate or diffusion area: both sides add up exact
+grid rectangles and the kit's LEF areas, so the tolerance only takes up
+float sums and the LEF's printed digits. A file that is missing or a line
+that it can't read fails the run.
 
 --selftest runs the checks on the given views, then on copies with one fault
 each (a moved pin, a changed layer, a dropped Liberty pin, a renamed netlist
 port, a wrong corner voltage, TopMetal2 in the LEF, no clock-to-output arc,
 a setup arc 50 ps off, the fast corner's port timing given as the slow one,
-the fast corner's sign-off timing given as the slow one), and fails unless
-the good views pass and every faulty copy fails.
+the fast corner's sign-off timing given as the slow one, and with --odb a
+gate area 0.001 um2 larger, a wire area 0.001 um2 smaller, a Via2 area one
+cut smaller, a pin's antenna lines removed, one layer's wire area removed,
+a Metal3 area given on Metal5, an output's diffusion area removed, a gate
+area on an output that reaches no gate, antenna lines on VDD, and two pins'
+lines swapped), and fails unless the good views pass and every faulty copy
+fails.
 """
 import argparse
 import fnmatch
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 CORNERS = {
     "slow": (125.0, 1.08),
@@ -55,6 +75,12 @@ OUTPUT_TOLERANCE = 0.10
 SIGNOFF_ABOVE = 0.60
 SIGNOFF_BELOW = 0.10
 BOUNDED = {"rst_n", "presetn"}
+ANTENNA_TOLERANCE = 0.0005
+ANTENNA_LINES = ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAGATEAREA")
+WIRE_OPCODE = 0x1F
+WIRE_OPERAND = 11
+WIRE_RECT = 14
+DATABASE_TIMEOUT = 1800
 
 
 class ViewError(Exception):
@@ -82,12 +108,25 @@ def parse_lef(text):
         direction = re.search(r"DIRECTION\s+(\w+)\s*;", body)
         use = re.search(r"USE\s+(\w+)\s*;", body)
         shapes = []
+        antenna = {}
         layer = None
         for line in body.splitlines():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "LAYER":
+            if words[0] in ANTENNA_LINES:
+                if words[-1] != ";" or len(words) not in (3, 5) or (len(words) == 5 and words[2] != "LAYER"):
+                    raise ViewError(f"LEF: pin {name}: cannot read '{line.strip()}'")
+                key = (words[0], words[3] if len(words) == 5 else None)
+                if key in antenna:
+                    raise ViewError(f"LEF: pin {name}: {' '.join(w for w in key if w)} twice")
+                try:
+                    antenna[key] = float(words[1])
+                except ValueError:
+                    raise ViewError(f"LEF: pin {name}: cannot read '{line.strip()}'")
+            elif words == ["ANTENNAMODEL", "OXIDE1", ";"]:
+                continue
+            elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT":
                 if layer is None or len(words) < 6:
@@ -97,7 +136,7 @@ def parse_lef(text):
                 raise ViewError(f"LEF: pin {name}: cannot read '{line.strip()}'")
         if not direction or not use or not shapes:
             raise ViewError(f"LEF: pin {name} lacks direction, use or shape")
-        pins[name] = {"direction": direction.group(1), "use": use.group(1), "shapes": shapes}
+        pins[name] = {"direction": direction.group(1), "use": use.group(1), "shapes": shapes, "antenna": antenna}
     obs = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
     if not obs:
         raise ViewError("LEF: no OBS")
@@ -391,14 +430,167 @@ def check_timing(corner, lib_text, ports_text, signoff_text, sdc, constant=()):
     return failures, compared
 
 
+def net_antenna(odb, net, scale):
+    """A net's antenna values from the database: gate and diffusion area of the masters' pins
+    on it, wire area by routing layer and cut area by cut layer of its wiring."""
+    values = {}
+
+    def add(kind, layer, area):
+        values[(kind, layer)] = values.get((kind, layer), 0.0) + area
+
+    for iterm in net.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.hasOxide2AntennaModel():
+            raise ViewError(f"database: {mterm.getMaster().getName()} {mterm.getName()} has a second oxide model")
+        if mterm.hasDefaultAntennaModel():
+            add("ANTENNAGATEAREA", None, max((a for a, _ in mterm.getDefaultAntennaModel().getGateArea()), default=0.0))
+        add("ANTENNADIFFAREA", None, max((a for a, _ in mterm.getDiffArea()), default=0.0))
+    if net.getSWires():
+        raise ViewError(f"database: net {net.getName()} has special wiring, which the check does not read")
+    wire = net.getWire()
+    if wire is None:
+        return {key: area for key, area in values.items() if area > 0}
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "CUT":
+                        add("ANTENNAPARTIALCUTAREA", layer.getName(), box.getDX() * box.getDY() / scale ** 2)
+            else:
+                add("ANTENNAPARTIALMETALAREA", shape.getTechLayer().getName(), shape.getDX() * shape.getDY() / scale ** 2)
+
+    # the path iterator leaves RECT patches out, so their layers come from the decoder and their
+    # sizes from the wire's own entries, an opcode and three operands a patch, in the same order
+    layers = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.RECT:
+            layers.append(decoder.getLayer().getName())
+    sizes = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WIRE_OPCODE == WIRE_RECT:
+            if any(wire.getOpcode(index + k) & WIRE_OPCODE != WIRE_OPERAND for k in (1, 2, 3)):
+                raise ViewError(f"database: net {net.getName()}: a patch without its three operands")
+            x0, y0, x1, y1 = (wire.getData(index + k) for k in range(4))
+            sizes.append(abs(x1 - x0) * abs(y1 - y0))
+    if len(sizes) != len(layers):
+        raise ViewError(f"database: net {net.getName()}: {len(layers)} patches decoded, {len(sizes)} in its entries")
+    for layer, size in zip(layers, sizes):
+        add("ANTENNAPARTIALMETALAREA", layer, size / scale ** 2)
+    return {key: area for key, area in values.items() if area > 0}
+
+
+def measure_antenna(odb_path, out_path):
+    """Runs in openroad -python: every block pin's antenna values from the final database,
+    written as pin, statement, layer and value in um2, closed by a line with the pin count."""
+    import odb
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, odb_path) is None or db.getChip() is None:
+        raise ViewError(f"database: cannot read {odb_path}")
+    block = db.getChip().getBlock()
+    scale = block.getDefUnits()
+    lines = []
+    count = 0
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        values = {}
+        if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+            values = net_antenna(odb, net, scale)
+        lines.append(f"{bterm.getName()}\tpin\t-\t0\n")
+        for (kind, layer), area in sorted(values.items(), key=str):
+            lines.append(f"{bterm.getName()}\t{kind}\t{layer or '-'}\t{area!r}\n")
+        count += 1
+    with open(out_path, "w") as handle:
+        handle.writelines(lines)
+        handle.write(f"end\t{count}\n")
+
+
+def antenna_from_database(odb_path):
+    """{pin: {(statement, layer): area}} measured by openroad -python on the final database."""
+    if not os.path.isfile(odb_path):
+        raise ViewError(f"cannot read {odb_path}")
+    with tempfile.TemporaryDirectory() as folder:
+        out_path = os.path.join(folder, "antenna.tsv")
+        command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__),
+                   "--measure-antenna", odb_path, "--antenna-out", out_path]
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=DATABASE_TIMEOUT)
+        except FileNotFoundError:
+            raise ViewError("openroad not found, so the antenna values cannot be measured")
+        except subprocess.TimeoutExpired:
+            raise ViewError(f"the antenna measurement on {odb_path} took over {DATABASE_TIMEOUT} s")
+        if result.returncode != 0 or not os.path.exists(out_path):
+            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+            raise ViewError(f"the antenna measurement on {odb_path} failed: {' / '.join(tail)}")
+        text = read(out_path)
+    measured = {}
+    lines = text.splitlines()
+    if not lines or not re.fullmatch(r"end\t\d+", lines[-1]):
+        raise ViewError("the antenna measurement ended without its closing line")
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ViewError(f"antenna measurement: cannot read '{line}'")
+        pin, kind, layer, area = fields
+        if kind == "pin":
+            measured.setdefault(pin, {})
+            continue
+        measured[pin][(kind, None if layer == "-" else layer)] = float(area)
+    if len(measured) != int(lines[-1].split()[1]):
+        raise ViewError(f"antenna measurement: {len(measured)} pins read, it reports {lines[-1].split()[1]}")
+    return measured
+
+
+def check_antenna(lef_pins, measured):
+    """Every LEF pin's antenna lines against the database's values: the same statements and
+    layers, each value within ANTENNA_TOLERANCE."""
+    failures = []
+    compared = {"pins": 0, "values": 0, "largest": 0.0, "where": "none"}
+    for name in sorted(lef_pins):
+        own = lef_pins[name]["antenna"]
+        theirs = measured.get(name)
+        if theirs is None:
+            failures.append(f"pin {name} is not in the database")
+            continue
+        compared["pins"] += 1 if own else 0
+        for key in sorted(set(own) | set(theirs), key=str):
+            label = key[0] + (f" LAYER {key[1]}" if key[1] else "")
+            if key not in own:
+                failures.append(f"pin {name}: no {label} in the LEF, {theirs[key]:.6f} um2 in the database")
+            elif key not in theirs:
+                failures.append(f"pin {name}: {label} {own[key]} in the LEF, none in the database")
+            else:
+                difference = abs(own[key] - theirs[key])
+                if difference >= compared["largest"]:
+                    compared["largest"], compared["where"] = difference, f"{name} {label}"
+                if difference > ANTENNA_TOLERANCE:
+                    failures.append(f"pin {name}: {label} {own[key]} in the LEF, {theirs[key]:.6f} um2 in the "
+                                    f"database (tolerance {ANTENNA_TOLERANCE})")
+                compared["values"] += 1
+    if not compared["values"]:
+        failures.append("antenna: no value compared")
+    return failures, compared
+
+
 COMPARED = {}
 
 
-def check(lef_text, def_text, netlist_text, libs, timing=None, constant=()):
+def check(lef_text, def_text, netlist_text, libs, timing=None, antenna=None, constant=()):
     """Returns a list of failures; an empty list is a pass. Ports that match
     a pattern of constant are held constant in the views' mode and need no arc.
     timing, if given, holds the SDC and each corner's port table and sign-off
-    timing."""
+    timing; antenna, if given, each pin's antenna values from the database."""
     failures = []
     size, lef_pins, obs_layers, lef_layers = parse_lef(lef_text)
     die, def_pins = parse_def(def_text)
@@ -460,12 +652,80 @@ def check(lef_text, def_text, netlist_text, libs, timing=None, constant=()):
                                            timing["signoff"][corner], sdc, constant)
             failures += found
             COMPARED[corner] = compared
+    if antenna is not None:
+        found, compared = check_antenna(lef_pins, antenna)
+        failures += found
+        COMPARED["antenna"] = compared
+    elif any(pin["antenna"] for pin in lef_pins.values()):
+        failures.append("LEF: antenna lines, and no database to hold them to")
     return failures
 
 
-def faults(lef_text, def_text, netlist_text, libs, timing=None):
+def antenna_faults(lef_text):
+    """LEF copies with one antenna fault each, as (label, text)."""
+    pins = list(re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", lef_text, re.M | re.S))
+
+    def first(test, what):
+        for match in pins:
+            if test(match.group(2)):
+                return match
+        raise ViewError(f"selftest: no LEF pin with {what}")
+
+    def edit(match, body):
+        return lef_text[:match.start(2)] + body + lef_text[match.end(2):]
+
+    def lines(body):
+        return "".join(line + "\n" for line in body.splitlines() if "ANTENNA" in line)
+
+    def shifted(match, kind, change):
+        found = re.search(r"(%s )([\d.]+)" % kind, match.group(2))
+        body = match.group(2)
+        return edit(match, body[:found.start(2)] + f"{float(found.group(2)) + change:.6f}" + body[found.end(2):])
+
+    copies = []
+    gate = first(lambda body: "ANTENNAGATEAREA" in body, "a gate area")
+    copies.append((f"the gate area of {gate.group(1)} 0.001 um2 larger", shifted(gate, "ANTENNAGATEAREA", 0.001)))
+    metal = first(lambda body: "ANTENNAPARTIALMETALAREA" in body, "a wire area")
+    copies.append((f"a wire area of {metal.group(1)} 0.001 um2 smaller",
+                   shifted(metal, "ANTENNAPARTIALMETALAREA", -0.001)))
+    cut = first(lambda body: "LAYER Via2 ;" in body, "a Via2 area")
+    copies.append((f"the Via2 area of {cut.group(1)} one cut smaller",
+                   shifted(cut, r"ANTENNAPARTIALCUTAREA(?= [\d.]+ LAYER Via2)", -0.0361)))
+    whole = first(lambda body: "ANTENNA" in body, "antenna lines")
+    copies.append((f"the antenna lines of {whole.group(1)} removed",
+                   edit(whole, "".join(line + "\n" for line in whole.group(2).splitlines() if "ANTENNA" not in line))))
+    layered = first(lambda body: body.count("ANTENNAPARTIALMETALAREA") >= 2, "wire on two layers")
+    copies.append((f"the Metal area of one layer of {layered.group(1)} removed",
+                   edit(layered, re.sub(r"^ *ANTENNAPARTIALMETALAREA [^\n]*\n", "", layered.group(2), count=1, flags=re.M))))
+    moved = first(lambda body: "LAYER Metal3 ;\n" in body and "ANTENNAPARTIALMETALAREA" in body
+                  and not re.search(r"AREA \S+ LAYER Metal5", body), "Metal3 wire and no Metal5 wire")
+    copies.append((f"the Metal3 area of {moved.group(1)} given on Metal5",
+                   edit(moved, re.sub(r"(ANTENNAPARTIALMETALAREA \S+ LAYER )Metal3 ;", r"\1Metal5 ;", moved.group(2), count=1))))
+    output = first(lambda body: "DIRECTION OUTPUT" in body and "ANTENNADIFFAREA" in body, "an output's diffusion area")
+    copies.append((f"the diffusion area of {output.group(1)} removed",
+                   edit(output, re.sub(r"^ *ANTENNADIFFAREA [^\n]*\n", "", output.group(2), flags=re.M))))
+    gateless = first(lambda body: "ANTENNA" in body and "ANTENNAGATEAREA" not in body, "no gate area")
+    copies.append((f"a gate area on {gateless.group(1)}, whose net reaches no gate",
+                   edit(gateless, gateless.group(2).replace("    PORT\n", "    ANTENNAMODEL OXIDE1 ;\n"
+                                                            "      ANTENNAGATEAREA 0.1807 ;\n    PORT\n", 1))))
+    supply = first(lambda body: "USE POWER ;" in body, "a power pin")
+    copies.append((f"antenna lines on {supply.group(1)}",
+                   edit(supply, supply.group(2).replace("USE POWER ;\n", "USE POWER ;\n" + lines(gate.group(2)), 1))))
+    other = first(lambda body: "ANTENNA" in body and lines(body) != lines(gate.group(2)), "other antenna lines")
+    first_pin, second_pin = sorted((gate, other), key=lambda match: match.start())
+    swapped = (lef_text[:first_pin.start(2)]
+               + first_pin.group(2).replace(lines(first_pin.group(2)), lines(second_pin.group(2)))
+               + lef_text[first_pin.end(2):second_pin.start(2)]
+               + second_pin.group(2).replace(lines(second_pin.group(2)), lines(first_pin.group(2)))
+               + lef_text[second_pin.end(2):])
+    copies.append((f"the antenna lines of {first_pin.group(1)} and {second_pin.group(1)} swapped", swapped))
+    return copies
+
+
+def faults(lef_text, def_text, netlist_text, libs, timing=None, antenna=None):
     """Copies of the views with one fault each."""
-    pin = re.search(r"^  PIN (\S+)\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER (\S+) ;\n        RECT  (\S+) ", lef_text, re.M)
+    pin = re.search(r"^  PIN (\S+)\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n(?: +ANTENNA[^\n]*\n)*"
+                    r"    PORT\n      LAYER (\S+) ;\n        RECT  (\S+) ", lef_text, re.M)
     if not pin:
         raise ViewError("selftest: no input signal pin in the LEF to move")
     name, layer, x0 = pin.groups()
@@ -480,15 +740,18 @@ def faults(lef_text, def_text, netlist_text, libs, timing=None):
     port = re.search(r"^ input (\w+);", netlist_text, re.M).group(1)
     renamed = re.sub(r"\b%s\b" % port, port + "_renamed", netlist_text)
     copies = [
-        ("a LEF pin moved by one track", (moved, def_text, netlist_text, libs, timing)),
-        ("a LEF pin on another layer", (relayered, def_text, netlist_text, libs, timing)),
-        ("TopMetal2 in the LEF", (top2, def_text, netlist_text, libs, timing)),
-        ("a pin renamed in the slow Liberty", (lef_text, def_text, netlist_text, dict(libs, slow=dropped), timing)),
-        ("the slow Liberty at the typical voltage", (lef_text, def_text, netlist_text, dict(libs, slow=revolted), timing)),
-        ("a netlist port renamed", (lef_text, def_text, renamed, libs, timing)),
+        ("a LEF pin moved by one track", (moved, def_text, netlist_text, libs, timing, antenna)),
+        ("a LEF pin on another layer", (relayered, def_text, netlist_text, libs, timing, antenna)),
+        ("TopMetal2 in the LEF", (top2, def_text, netlist_text, libs, timing, antenna)),
+        ("a pin renamed in the slow Liberty", (lef_text, def_text, netlist_text, dict(libs, slow=dropped), timing, antenna)),
+        ("the slow Liberty at the typical voltage", (lef_text, def_text, netlist_text, dict(libs, slow=revolted), timing, antenna)),
+        ("a netlist port renamed", (lef_text, def_text, renamed, libs, timing, antenna)),
         ("the slow Liberty without clock-to-output arcs",
-         (lef_text, def_text, netlist_text, dict(libs, slow=arcless), timing)),
+         (lef_text, def_text, netlist_text, dict(libs, slow=arcless), timing, antenna)),
     ]
+    if antenna is not None:
+        copies += [(label, (text, def_text, netlist_text, libs, timing, antenna))
+                   for label, text in antenna_faults(lef_text)]
     if timing is None:
         return copies
     setup = re.search(r'pin\("%s"\).*?timing_type : setup_rising;.*?values\("([-\d.]+)"\)' % re.escape(name), slow, re.S)
@@ -499,18 +762,21 @@ def faults(lef_text, def_text, netlist_text, libs, timing=None):
     wrong_signoff = dict(timing, signoff=dict(timing["signoff"], slow=timing["signoff"]["fast"]))
     return copies + [
         (f"the setup arc of {name} 50 ps off in the slow Liberty",
-         (lef_text, def_text, netlist_text, dict(libs, slow=shifted), timing)),
-        ("the fast port table given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_ports)),
-        ("the fast sign-off timing given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_signoff)),
+         (lef_text, def_text, netlist_text, dict(libs, slow=shifted), timing, antenna)),
+        ("the fast port table given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_ports, antenna)),
+        ("the fast sign-off timing given as the slow one", (lef_text, def_text, netlist_text, libs, wrong_signoff, antenna)),
     ]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--lef")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--odb", help="the final database, to hold the LEF's antenna lines to")
+    parser.add_argument("--measure-antenna", metavar="ODB", help=argparse.SUPPRESS)
+    parser.add_argument("--antenna-out", help=argparse.SUPPRESS)
     parser.add_argument("--constant", action="append", default=[], metavar="PATTERN",
                         help="ports held constant in the views' mode, which have no arc")
     parser.add_argument("--sdc", help="the views' SDC as written, for periods, uncertainties and loads")
@@ -521,6 +787,13 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
+        if args.measure_antenna:
+            measure_antenna(args.measure_antenna, args.antenna_out)
+            return 0
+        missing = [option for option, given in (("--lef", args.lef), ("--def", args.def_file),
+                                                ("--netlist", args.netlist), ("--lib", args.lib)) if not given]
+        if missing:
+            raise ViewError(f"{', '.join(missing)} not given")
         libs = {}
         for item in args.lib:
             corner, _, path = item.partition("=")
@@ -542,8 +815,13 @@ def main():
                     raise ViewError(f"--{key} for {sorted(timing[key])}, wanted {sorted(CORNERS)}")
             if not args.sdc:
                 raise ViewError("--ports and --signoff need --sdc")
-        views = (read(args.lef), read(args.def_file), read(args.netlist), libs, timing)
+        antenna = antenna_from_database(args.odb) if args.odb else None
+        views = (read(args.lef), read(args.def_file), read(args.netlist), libs, timing, antenna)
         failures = check(*views, constant=args.constant)
+        if "antenna" in COMPARED:
+            compared = COMPARED.pop("antenna")
+            print(f"views: antenna: {compared['pins']} LEF pins with antenna lines, {compared['values']} values held "
+                  f"to the database, largest difference {compared['largest']:.6f} um2 ({compared['where']})")
         for corner, compared in sorted(COMPARED.items()):
             print(f"views: {corner}: {compared['arc']} Liberty arcs compared, largest difference "
                   f"{compared['setup/hold']:.4f} ns on setup and hold, {compared['output']:.4f} ns on outputs; "
