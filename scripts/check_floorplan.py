@@ -3,6 +3,7 @@ import fnmatch
 import os
 import re
 import sys
+from collections import Counter
 
 import odb
 
@@ -24,6 +25,9 @@ CHANNEL = 60.0
 CORRIDOR = 150.0
 PASS_REACH = 500.0
 TOP_LAYER = "TopMetal1"
+# spares keep out of the corridor as built and of the rows' halo around each memory
+SPARE_CORRIDOR = 162.0
+MACRO_HALO = (4.8, 3.78)
 
 failures = []
 
@@ -41,6 +45,10 @@ def load(path):
     if odb.read_db(db, path) is None or db.getChip() is None:
         sys.exit(f"FAIL {path}: cannot be read")
     return db.getChip().getBlock()
+
+
+def unload(block):
+    odb.dbDatabase.destroy(block.getDataBase())
 
 
 def settings(path):
@@ -240,9 +248,11 @@ def clock_port(inst):
     return list(net.getBTerms())[0].getName() if net is not None else None
 
 
-def check_chains(block, passthrough_flops, chains):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
-    plain = [inst for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
+def check_chains(block, passthrough_flops, chains, spare_prefix=None):
+    insts = list(block.getInsts())
+    cells = [inst for inst in insts if not (spare_prefix and inst.getName().startswith(spare_prefix))]
+    scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")]
+    plain = [inst for inst in cells if re.match(r"sg13g2_df", inst.getMaster().getName())]
     excluded = {inst.getName() for inst in passthrough_flops}
     check({inst.getName() for inst in plain} == excluded,
           f"{len(plain)} flops without scan, expected exactly the {len(excluded)} pass-through flops")
@@ -277,6 +287,8 @@ def check_chains(block, passthrough_flops, chains):
                 break
             seen.add(inst.getName())
             check(inst.getName() not in excluded, f"chain {index} runs through pass-through flop {inst.getName()}")
+            check(not (spare_prefix and inst.getName().startswith(spare_prefix)),
+                  f"chain {index} runs through spare {inst.getName()}")
             length += 1
             net = inst.findITerm("Q").getNet()
             if net is None:
@@ -298,8 +310,112 @@ def check_chains(block, passthrough_flops, chains):
     if lengths:
         check(max(lengths) - min(lengths) <= 1, f"chains from {min(lengths)} to {max(lengths)} flops")
     check(len(seen) == len(scan_flops), f"{len(scan_flops) - len(seen)} scan flops are in no chain")
+    spares = len(insts) - len(cells)
     print(f"scan: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-          f"{len(excluded)} pass-through flops left out")
+          f"{len(excluded)} pass-through flops left out" + (f", {spares} spare cells apart" if spare_prefix else ""))
+
+
+def spare_clusters(block, prefix):
+    clusters = {}
+    macros = []
+    name_rule = re.compile(re.escape(prefix) + r"(\d+)_([a-z]\w*)$")
+    for inst in block.getInsts():
+        name = inst.getName()
+        if inst.getMaster().isBlock():
+            macros.append(inst)
+        if not name.startswith(prefix):
+            continue
+        match = name_rule.match(name)
+        if check(match, f"spare {name} is not named {prefix}<cluster>_<cell>"):
+            clusters.setdefault(int(match[1]), {})[match[2]] = inst
+    return clusters, macros
+
+
+def spare_places(block, prefix):
+    return {inst.getName(): (inst.getLocation(), inst.getOrient(), box(block, inst.getBBox())[:2])
+            for inst in block.getInsts() if inst.getName().startswith(prefix)}
+
+
+def check_spares(block, reference, prefix, counts, grid=None):
+    clusters, macros = spare_clusters(block, prefix)
+    found = Counter(inst.getMaster().getName() for cells in clusters.values() for inst in cells.values())
+    for master in sorted(set(counts) | set(found)):
+        check(found[master] == counts.get(master, 0),
+              f"{found[master]} spares of {master}, expected {counts.get(master, 0)}")
+    by_master = ", ".join(f"{master} {found[master]}" for master in sorted(found))
+    print(f"spares: {len(clusters)} clusters, by master {by_master or 'none'}")
+
+    core = box(block, block.getCoreArea())
+    middle = (core[1] + core[3]) / 2
+    corridor = [core[0], middle - SPARE_CORRIDOR / 2, core[2], middle + SPARE_CORRIDOR / 2]
+    keepouts = []
+    for inst in macros:
+        outline = box(block, inst.getBBox())
+        keepouts.append((inst.getName(), [outline[0] - MACRO_HALO[0], outline[1] - MACRO_HALO[1],
+                                          outline[2] + MACRO_HALO[0], outline[3] + MACRO_HALO[1]]))
+    centres = []
+    per_cluster = min((count for count in counts.values() if count), default=1)
+    each = Counter({master: count // per_cluster for master, count in counts.items() if count})
+    for index, cells in sorted(clusters.items()):
+        masters = Counter(inst.getMaster().getName() for inst in cells.values())
+        check(masters == each, f"spare cluster {index} holds "
+              + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+
+        # each tie-low cell drives its own net, which reaches only the cluster's inputs
+        own = {(inst.getName(), iterm.getMTerm().getName()) for kind, inst in cells.items()
+               if not kind.startswith("tie") for iterm in inst.getITerms() if iterm.isInputSignal()}
+        lows = set()
+        for kind, tie in sorted(cells.items()):
+            if not kind.startswith("tie_low"):
+                continue
+            outputs = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()]
+            low = outputs[0].getNet() if len(outputs) == 1 else None
+            expected = f"{prefix}{index}_low{kind[len('tie_low'):]}"
+            if not check(low is not None, f"{tie.getName()} drives no tie net"):
+                continue
+            check(low.getName() == expected, f"{tie.getName()} drives {low.getName()}, expected {expected}")
+            check(not list(low.getBTerms()), f"tie net {low.getName()} reaches a port")
+            lows.add(low.getName())
+            for iterm in low.getITerms():
+                pin = (iterm.getInst().getName(), iterm.getMTerm().getName())
+                check(pin in own or iterm.getInst() == tie, f"tie net {low.getName()} reaches {pin[0]}/{pin[1]}")
+        for kind, inst in sorted(cells.items()):
+            name = inst.getName()
+            check(kind.startswith("tie") or inst.isDoNotTouch(), f"spare {name} has no dont_touch")
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    check(net is not None and net.getName() in lows,
+                          f"spare {name}/{pin} is on {net.getName() if net else 'no net'}, not on a tie net of its cluster")
+                elif iterm.isOutputSignal() and not kind.startswith("tie_low"):
+                    check(net is None, f"spare {name}/{pin} drives {net.getName() if net else ''}")
+
+            # where the placement stage put it, clear of the memories and the corridor
+            where = box(block, inst.getBBox())
+            check(inst.isPlaced(), f"spare {name} is {inst.getPlacementStatus()}")
+            if check(name in reference, f"spare {name} is not in the placed database"):
+                location, orient, corner = reference[name]
+                check(location == inst.getLocation() and orient == inst.getOrient(),
+                      f"spare {name} moved from {corner} {orient} to {where[:2]} {inst.getOrient()} after placement")
+            for macro, keepout in keepouts:
+                check(not overlaps(where, keepout), f"spare {name} at {where[:2]} lies over memory {macro} or its halo")
+            check(not overlaps(where, corridor), f"spare {name} at {where[:2]} lies in the pass-through corridor")
+            check(core[0] <= where[0] and core[1] <= where[1] and where[2] <= core[2] and where[3] <= core[3],
+                  f"spare {name} at {where[:2]} lies outside the core")
+        outlines = [box(block, inst.getBBox()) for inst in cells.values()]
+        centres.append((sum(b[0] + b[2] for b in outlines) / (2 * len(outlines)),
+                        sum(b[1] + b[3] for b in outlines) / (2 * len(outlines))))
+    for name in sorted(reference):
+        check(block.findInst(name) is not None, f"spare {name} of the placed database is gone")
+
+    if grid:
+        columns, rows = grid
+        tiles = Counter((min(int((x - core[0]) / (core[2] - core[0]) * columns), columns - 1),
+                         min(int((y - core[1]) / (core[3] - core[1]) * rows), rows - 1)) for x, y in centres)
+        for row in reversed(range(rows)):
+            print(f"spares: clusters by area, row {row} from the south, west to east: "
+                  + " ".join(str(tiles[(column, row)]) for column in range(columns)))
 
 
 def check_routed(path):
@@ -321,13 +437,145 @@ def check_routed(path):
     print("routing: signal segments by layer " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
 
 
+def logic_net(block, prefix):
+    for inst in block.getInsts():
+        if inst.getName().startswith(prefix) or inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                return inst, iterm.getNet()
+    raise RuntimeError("no logic net found")
+
+
+def rewire(iterm, net):
+    inst = iterm.getInst()
+    held = inst.isDoNotTouch()
+    inst.setDoNotTouch(False)
+    iterm.disconnect()
+    if net is not None:
+        iterm.connect(net)
+    inst.setDoNotTouch(held)
+
+
+def move(inst, x, y):
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus(status)
+
+
+def spare_faults(prefix, reference):
+    """Faulty copies of the final database, each with the failure that it must raise."""
+    name_rule = re.compile(re.escape(prefix) + r"(\d+)_([a-z]\w*)$")
+    names = []
+    for name in reference:
+        match = name_rule.match(name)
+        if match:
+            names.append((int(match[1]), match[2], name))
+    names.sort()
+    if not names:
+        raise ValueError("no spare in the placed database to make faulty copies from")
+    cluster = names[0][0]
+    tie_name = f"{prefix}{cluster}_tie_low0"
+    gate_name = min(name for index, kind, name in names if index == cluster and not kind.startswith("tie"))
+
+    def gate(block):
+        inst = block.findInst(gate_name)
+        if inst is None:
+            raise ValueError(f"{gate_name} not found")
+        return inst
+
+    def tie_net(block):
+        tie = block.findInst(tie_name)
+        outputs = [it for it in tie.getITerms() if it.isOutputSignal()] if tie else []
+        if not outputs or outputs[0].getNet() is None:
+            raise ValueError(f"{tie_name} drives no net")
+        return outputs[0].getNet()
+
+    def input_on_logic(block):
+        inst = gate(block)
+        rewire([it for it in inst.getITerms() if it.isInputSignal()][0], logic_net(block, prefix)[1])
+
+    def output_on_net(block):
+        inst = gate(block)
+        rewire([it for it in inst.getITerms() if it.isOutputSignal()][0], odb.dbNet.create(block, "selftest_open"))
+
+    def tie_feeds_logic(block):
+        driver = logic_net(block, prefix)[0]
+        load = [it for it in driver.getITerms() if it.isInputSignal()][0]
+        rewire(load, tie_net(block))
+
+    def moved(block):
+        inst = gate(block)
+        x, y = inst.getLocation()
+        move(inst, x + block.getRows()[0].getSite().getWidth(), y)
+
+    def missing(block):
+        inst = gate(block)
+        inst.setDoNotTouch(False)
+        odb.dbInst.destroy(inst)
+
+    def extra(block):
+        inst = odb.dbInst.create(block, gate(block).getMaster(), f"{prefix}{names[-1][0] + 1}_extra")
+        inst.setLocation(*gate(block).getLocation())
+        inst.setPlacementStatus("PLACED")
+
+    def touchable(block):
+        gate(block).setDoNotTouch(False)
+
+    def over_memory(block):
+        macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+        x, y = macro.getLocation()
+        move(gate(block), x + 20 * block.getDbUnitsPerMicron(), y + 20 * block.getDbUnitsPerMicron())
+
+    def in_corridor(block):
+        core = block.getCoreArea()
+        inst = gate(block)
+        move(inst, inst.getLocation()[0], (core.yMin() + core.yMax()) // 2)
+
+    return [
+        ("a spare input on a logic net", r"is on .*, not on", input_on_logic),
+        ("a spare output on a net", r"drives selftest_open", output_on_net),
+        ("a tie net that feeds a logic cell", r"tie net .* reaches", tie_feeds_logic),
+        ("a spare moved by one site", r"moved from", moved),
+        ("a missing spare", r"spares of .*, expected", missing),
+        ("an extra spare", r"spares of .*, expected", extra),
+        ("a spare without dont_touch", r"has no dont_touch", touchable),
+        ("a spare over a memory", r"over memory", over_memory),
+        ("a spare in the pass-through corridor", r"pass-through corridor", in_corridor),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", default="build/dfa/2_floorplan.odb")
     parser.add_argument("--placed", default="build/dfa/5_place.odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--routed", help="routed DEF, whose signal wires must stay on Metal1 to TopMetal1")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, which are counted and held apart")
+    parser.add_argument("--spare-count", action="append", default=[], metavar="MASTER=COUNT",
+                        help="spares expected of a master, one of each in every cluster")
+    parser.add_argument("--spares-placed", metavar="ODB", help="database of the stage that placed the spares")
+    parser.add_argument("--spare-grid", metavar="COLUMNSxROWS", help="also count the clusters by area")
+    parser.add_argument("--selftest", action="store_true", help="then run the spare checks on faulty copies")
     args = parser.parse_args()
+    counts = {}
+    for item in args.spare_count:
+        master, _, count = item.partition("=")
+        if not count.isdigit():
+            parser.error(f"--spare-count {item}: expected MASTER=COUNT")
+        counts[master] = int(count)
+    spare_options = [args.spare_prefix, counts, args.spares_placed]
+    if any(spare_options) and not all(spare_options):
+        parser.error("--spare-prefix, --spare-count and --spares-placed go together")
+    if args.selftest and not args.spare_prefix:
+        parser.error("--selftest needs the spare options")
+    grid = None
+    if args.spare_grid:
+        match = re.fullmatch(r"(\d+)x(\d+)", args.spare_grid)
+        if not match or not args.spare_prefix:
+            parser.error("--spare-grid takes COLUMNSxROWS, with the spare options")
+        grid = (int(match[1]), int(match[2]))
 
     config = settings(args.config)
     check(config.get("GPL_TIMING_DRIVEN") == "0", "timing-driven placement is on, which scan flops on IHP do not allow")
@@ -336,19 +584,63 @@ def main():
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         check(config.get(key) in order, f"{key} is {config.get(key)}, outside Metal1 to TopMetal1")
 
-    check_floorplan(load(args.floorplan))
+    floorplan = load(args.floorplan)
+    check_floorplan(floorplan)
+    unload(floorplan)
     placed = load(args.placed)
     check_floorplan(placed)
     flops = check_placed(placed)
-    check_chains(placed, flops, int(config.get("SCAN_CHAINS", "8")))
+    check_chains(placed, flops, int(config.get("SCAN_CHAINS", "8")), args.spare_prefix)
+    if args.spare_prefix:
+        reference_block = load(args.spares_placed)
+        reference = spare_places(reference_block, args.spare_prefix)
+        unload(reference_block)
+        check_spares(placed, reference, args.spare_prefix, counts, grid)
     if args.routed:
         check_routed(args.routed)
 
     for failure in failures:
         print(f"FAIL {failure}")
-    if failures:
+    if not failures:
+        print("floorplan: outline, memories, corridor, pins, layers and scan chains meet their targets"
+              + (", and the spares are counted, unconnected and in place" if args.spare_prefix else ""))
+    if not args.selftest:
+        sys.exit(1 if failures else 0)
+
+    # every faulty copy must fail its own rule
+    bad = 1 if failures else 0
+    unload(placed)
+    try:
+        faults = spare_faults(args.spare_prefix, reference)
+    except ValueError as error:
+        print(f"selftest: fail, {error}")
         sys.exit(1)
-    print("floorplan: outline, memories, corridor, pins, layers and scan chains meet their targets")
+    for label, rule, fault in faults:
+        block = load(args.placed)
+        try:
+            fault(block)
+        except (ValueError, RuntimeError, KeyError) as error:
+            bad += 1
+            print(f"selftest: {label}: the copy cannot be made ({error})")
+            unload(block)
+            continue
+        failures.clear()
+        with open(os.devnull, "w") as quiet:
+            stdout, sys.stdout = sys.stdout, quiet
+            try:
+                check_spares(block, reference, args.spare_prefix, counts)
+            finally:
+                sys.stdout = stdout
+        caught = [failure for failure in failures if re.search(rule, failure)]
+        if caught:
+            print(f"selftest: {label}: fails as it should ({caught[0]})")
+        else:
+            bad += 1
+            print(f"selftest: {label}: " + (f"fails on another rule only ({failures[0]})" if failures
+                                            else "PASSES, which it must not"))
+        unload(block)
+    print(f"selftest: {'pass' if not bad else 'fail'}")
+    sys.exit(1 if bad else 0)
 
 
 if __name__ == "__main__":
