@@ -28,6 +28,10 @@ module dfa_tb;
 
   localparam string RESET_CASE = "sweeps_one";
 
+  // clk cycle after the last snapshot for the core resets in the middle of the load's store reads.
+  // The specification leaves the load timing free, so STATUS is read just before each of them.
+  localparam int LOAD_RESET_CYCLE = COVARIANCE_CYCLES + 176;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         snap_valid = 1'b0;
@@ -1014,6 +1018,18 @@ module dfa_tb;
       after_core_reset(what);
     endtask
 
+    // a core reset on a given clk cycle, with the phase read back shortly before it
+    task automatic reset_on_cycle(int phase, longint reset_cycle, string what);
+      logic [31:0] status;
+      while (cycle < reset_cycle - 64) @(negedge clk);
+      reg_read(STATUS, status);
+      check(int'(status[4:2]) == phase, $sformatf("%s: STATUS %08h before the reset, expected phase %0d", what, status, phase));
+      if (cycle >= reset_cycle) fatal($sformatf("%s: STATUS read until clk cycle %0d, past the reset cycle %0d", what, cycle, reset_cycle));
+      while (cycle < reset_cycle) @(negedge clk);
+      core_reset_in_traffic(what, 300.0);
+      after_core_reset(what);
+    endtask
+
     // The units must leave reset on the third or fourth clk edge after rst_n rises, counting an
     // edge that meets the rise, since that edge may or may not take it. A rise half a cycle before
     // an edge gives the early release in simulation and one that meets an edge the late one, so
@@ -1106,6 +1122,15 @@ module dfa_tb;
       phase_seen = cycle;
       repeat ($urandom % 250) @(negedge clk);
       reset_in_phase(3, phase_seen, "reset during load");
+
+      // during the load's store reads again, on two cycles one apart, so that each register that is
+      // set in every second cycle of the reads is set at one of the two resets
+      for (int late = 0; late < 2; late++) begin
+        start_acquisition(slot, 1'b0, id);
+        send_window(slot, id, 1'b0);
+        reset_on_cycle(3, last_snapshot[id] + LOAD_RESET_CYCLE + late,
+                       $sformatf("reset during load, clk cycle %0d after the last snapshot", LOAD_RESET_CYCLE + late));
+      end
 
       // clean acquisition, then irq falls with a core reset alone
       reg_write(IRQ_ENABLE, 32'd1);

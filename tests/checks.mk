@@ -58,7 +58,7 @@ scan-sim:
 	@test -f "$(SCAN_NETLIST)" || { echo "SCAN FAIL: netlist $(SCAN_NETLIST) not found"; exit 1; }
 	rm -rf build/scan
 	mkdir -p build/scan
-	$(PYTHON) tests/gates/scan_chains.py $(SCAN_NETLIST) --out build/scan/chains.json --include build/scan/scan_setup.vh
+	$(PYTHON) tests/gates/scan_chains.py $(SCAN_NETLIST) --out build/scan/chains.json --include build/scan/scan_setup.vh $(SCAN_TRACE_ARGS)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL \
 	  --x-initial unique --x-assign unique -Ibuild/scan --top-module dfa_scan_tb --Mdir build/scan/obj -o scan_bench \
 	  -j $(CHECK_JOBS) -CFLAGS -O1 tests/gates/scan_tb.v tests/models/sg13g2_cells.sv $(SCAN_NETLIST) $(SRAM_MODELS) \
@@ -73,18 +73,28 @@ scan-sim:
 	  || { echo "SCAN FAIL: the captured chains depend on the start state"; exit 1; }
 	@echo "SCAN PASS: captured chains equal from two start states"
 
-# capture and read latencies in the unit benches at LAGS 4, then the same benches on copies of the
-# rtl with one register stage added or removed on either path, each of which must fail
+# capture and read latencies in the unit benches at LAGS 4, on release 1.0's rtl with the assertions of
+# eco/rtl.patch; then copies of it with one register stage added or removed, each of which must fail
+# its unit bench and stop the top-level bench on an assertion, copies with a lost reset of the store
+# read path or the load, each of which must fail the top-level bench's reset_core run, and the
+# eigensolver's unit benches
 LATENCY_BUILD ?= build/latency
+LATENCY_RTL ?= $(ECO_BUILD)/rtl
 
-latency:
+latency: eco-rtl
 	rm -rf $(LATENCY_BUILD)
 	mkdir -p $(LATENCY_BUILD)
-	timeout 600 $(PYTHON) tests/units/datapath/run.py --build $(LATENCY_BUILD)/units --jobs $(CHECK_JOBS) --lags 4 2>&1 \
-	  | grep -v "^- " | tee $(LATENCY_BUILD)/units.log
+	timeout 600 $(PYTHON) tests/units/datapath/run.py --build $(LATENCY_BUILD)/units --jobs $(CHECK_JOBS) --lags 4 \
+	  --rtl $(LATENCY_RTL) 2>&1 | grep -v "^- " | tee $(LATENCY_BUILD)/units.log
 	@grep -qx "PASS capture_tb" $(LATENCY_BUILD)/units.log && grep -qx "PASS datapath" $(LATENCY_BUILD)/units.log \
 	  || { echo "LATENCY FAIL: unit benches"; exit 1; }
-	timeout 900 $(PYTHON) tests/units/datapath/faults.py --build $(LATENCY_BUILD)/faults --jobs $(CHECK_JOBS) 2>&1 \
-	  | grep -v "^- " | tee $(LATENCY_BUILD)/faults.log
+	timeout 1500 $(PYTHON) tests/units/datapath/faults.py --build $(LATENCY_BUILD)/faults --jobs $(CHECK_JOBS) \
+	  --rtl $(LATENCY_RTL) 2>&1 | grep -v "^- " | tee $(LATENCY_BUILD)/faults.log
 	@grep -q "^PASS faults" $(LATENCY_BUILD)/faults.log || { echo "LATENCY FAIL: faulty copies"; exit 1; }
-	@echo "LATENCY PASS: capture and read latencies, and every faulty copy caught"
+	timeout 600 $(MAKE) --no-print-directory -f tests/units/eigen/Makefile all BUILD=$(abspath $(LATENCY_BUILD))/eigen \
+	  RTL=$(abspath $(LATENCY_RTL)) JOBS=$(CHECK_JOBS) > $(LATENCY_BUILD)/eigen.log 2>&1 \
+	  || { tail -20 $(LATENCY_BUILD)/eigen.log; echo "LATENCY FAIL: eigensolver unit benches"; exit 1; }
+	@echo "tb_angle: $$(grep -h '^BENCH' $(LATENCY_BUILD)/eigen/angle/run.log)"
+	@echo "tb_rotate: $$(grep -h '^BENCH' $(LATENCY_BUILD)/eigen/rotate/run.log)"
+	@sed 's/^/tb_eigen /' $(LATENCY_BUILD)/eigen/eigen/summary.log
+	@echo "LATENCY PASS: capture and read latencies, every faulty copy caught, eigensolver unit benches"

@@ -3,8 +3,10 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD ?= $(ROOT)/build/eigen
 UNIT := $(ROOT)/tests/units/eigen
+RTL ?= $(ROOT)/rtl
+JOBS ?= 4
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-VERILATOR := verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL -j 4
+VERILATOR := verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL -j $(JOBS)
 CASES ?= rank1_max_off0 rank1_max_offmax uncorrelated workload_b zero weak_offmax diagonal:1 diagonal:3 random:2
 SWEEPS ?= 1 2
 
@@ -15,21 +17,21 @@ all: angle rotate eigen
 angle:
 	mkdir -p $(BUILD)/angle
 	python3 $(UNIT)/vectors.py angle --out $(BUILD)/angle --count 4000
-	cd $(BUILD)/angle && $(VERILATOR) --top-module tb_angle $(ROOT)/rtl/dfa_angle.sv $(UNIT)/tb_angle.sv -o tb_angle > build.log
+	cd $(BUILD)/angle && $(VERILATOR) --top-module tb_angle $(RTL)/dfa_angle.sv $(UNIT)/tb_angle.sv -o tb_angle > build.log
 	cd $(BUILD)/angle && ./obj_dir/tb_angle +vectors=angle_vectors.txt | tee run.log | grep -v '^-'
 	grep -q '^BENCH PASS' $(BUILD)/angle/run.log
 
 rotate:
 	mkdir -p $(BUILD)/rotate
 	python3 $(UNIT)/vectors.py rotate --out $(BUILD)/rotate --count 4000
-	cd $(BUILD)/rotate && $(VERILATOR) --top-module tb_rotate $(ROOT)/rtl/dfa_rotate.sv $(UNIT)/tb_rotate.sv -o tb_rotate > build.log
+	cd $(BUILD)/rotate && $(VERILATOR) --top-module tb_rotate $(RTL)/dfa_rotate.sv $(UNIT)/tb_rotate.sv -o tb_rotate > build.log
 	cd $(BUILD)/rotate && ./obj_dir/tb_rotate +vectors=rotate_vectors.txt | tee run.log | grep -v '^-'
 	grep -q '^BENCH PASS' $(BUILD)/rotate/run.log
 
 eigen:
 	mkdir -p $(BUILD)/eigen
 	cd $(BUILD)/eigen && $(VERILATOR) --top-module tb_eigen \
-	  $(ROOT)/rtl/dfa_eigen.sv $(ROOT)/rtl/dfa_angle.sv $(ROOT)/rtl/dfa_rotate.sv $(ROOT)/rtl/dfa_sram_2p512x32.sv \
+	  $(RTL)/dfa_eigen.sv $(RTL)/dfa_angle.sv $(RTL)/dfa_rotate.sv $(RTL)/dfa_sram_2p512x32.sv \
 	  $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(UNIT)/tb_eigen.sv -o tb_eigen > build.log
 	rm -f $(BUILD)/eigen/summary.log
