@@ -24,6 +24,7 @@ mutants:
 
 include flow/flow.mk
 include tests/checks.mk
+include eco/rtl.mk
 
 # every step runs, and the summary line counts them; the steps of the second list run beside the
 # first, each into its own log that is printed once it ends
@@ -50,7 +51,8 @@ endef
 
 # the whole level from a clean checkout: layout to GDS, hand-off views, the sign-off command and the
 # project's own checks
-SIGNOFF_STEPS = views signoff-run check-views final-macros final-floorplan check-clocks final-scan xsim xsim-rtl latency
+SIGNOFF_STEPS = views signoff-run check-views final-macros final-floorplan check-clocks final-scan xsim xsim-rtl latency \
+  $(ECO_STEPS)
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -80,11 +82,60 @@ check-views:
 	$(PYTHON) scripts/check_views.py --lef $(VIEWS)/dfa.lef --def $(DFA_BUILD)/9_final.def --netlist $(VIEWS)/dfa.v \
 	  $(foreach corner,slow typ fast,--lib $(corner)=$(VIEWS)/dfa_$(corner).lib --ports $(corner)=$(VIEWS)/dfa_$(corner)_ports.tsv \
 	    --signoff $(corner)=$(SIGNOFF_TIMING)/$(SIGNOFF_CORNER_$(corner))/sta.tsv) \
-	  --sdc $(VIEWS)/dfa.sdc --constant 'scan_out[[]*]' --constant 'scan_in[[]*]' --constant scan_en --constant test_mode --selftest
+	  --sdc $(VIEWS)/dfa.sdc --constant 'scan_out[[]*]' --constant 'scan_in[[]*]' --constant scan_en --constant test_mode \
+  $(VIEW_CHECK_ARGS) --selftest
 
 final-floorplan: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(DFA_BUILD)/2_floorplan.odb \
 	  --placed $(DFA_BUILD)/9_final.odb --routed $(DFA_BUILD)/9_final.def
+
+# release 1.1, the change on release 1.0's final database, with its own sign-off and the project's
+# checks on its layout and views
+include eco/settings.mk
+ECO_CONFIG := signoff/dfa_eco.toml
+ECO_BUILD = build/dfa_eco
+ECO_VIEWS = $(ECO_BUILD)/views
+ECO_STEPS = eco-views eco-signoff-run eco-check-views eco-final-macros eco-final-floorplan eco-check-clocks eco-final-scan eco-xsim \
+  eco-density
+
+.PHONY: eco-signoff-run eco-check-views eco-final-macros eco-final-floorplan eco-final-scan eco-xsim eco-density
+
+eco-signoff-run: eco-gds eco-deck eco-rtl
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out build/signoff/dfa_eco
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views DFA_BUILD=$(ECO_BUILD) SIGNOFF_TIMING=build/signoff/dfa_eco/timing/func \
+	  VIEW_CHECK_ARGS="--odb $(ECO_BUILD)/9_final.odb"
+
+eco-final-macros: eco-gds
+	$(PYTHON) scripts/check_macros.py --max 10 $(DFA_BUILD)/1_synth.v $(ECO_BUILD)/9_final.v $(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.gds \
+	  $(addprefix $(ECO_VIEWS)/,dfa.v dfa.gds dfa.lef dfa_slow.lib dfa_typ.lib dfa_fast.lib)
+
+# the spares by master, each cluster one of each and three tie-low cells, where the change placed them
+SPARE_COUNTS = $(foreach master,$(SPARE_MASTERS),--spare-count $(master)=$(SPARE_CLUSTERS)) \
+  --spare-count sg13g2_tielo=$(shell echo $$((3 * $(SPARE_CLUSTERS)))) --spare-count sg13g2_tiehi=$(SPARE_CLUSTERS)
+
+eco-final-floorplan: eco-final
+	openroad -python -no_splash -exit scripts/check_floorplan.py --floorplan $(DFA_BUILD)/2_floorplan.odb \
+	  --placed $(ECO_BUILD)/9_final.odb --routed $(ECO_BUILD)/9_final.def \
+	  --spare-prefix spare_ --spares-placed $(ECO_BUILD)/1_place.odb --spare-grid 4x2 $(SPARE_COUNTS) --selftest
+
+eco-final-scan: eco-final
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_BUILD)/9_final.v CHECK_JOBS=$(THREADS) \
+	  SCAN_TRACE_ARGS="--spare-prefix spare_ --spare-flops $(SPARE_CLUSTERS) --selftest"
+
+eco-xsim: eco-final
+	$(MAKE) --no-print-directory xsim XSIM_NETLIST=$(ECO_BUILD)/9_final.v
+
+# The kit's extra DRC rules on release 1.1's GDS, which a release leaves out over 10,000 cells; some of
+# their decks run flat on one thread for hours, so the target stands outside make signoff
+.PHONY: drc-extra
+drc-extra: eco-gds
+	signoff run signoff/dfa_drc_extra.toml --only drc -j $(THREADS) -D layout=$(ECO_BUILD) --out build/signoff/drc_extra
+
+# metal density of the GDS as built, which carries no fill, for the integration notes
+eco-density: eco-gds
+	$(PYTHON) scripts/metal_density.py --selftest $(ECO_BUILD)/9_final.gds --out $(ECO_BUILD)/reports/metal_density.tsv
 
 # continuous integration; the simulations of the function groups, of the rtl and of the unit benches
 # run beside synthesis, which takes one core for most of its time
