@@ -9,7 +9,9 @@ the case that fails. R1 to R10 are the findings of that review. S1 to S4 come
 from a second reading of the plan. C1 to C6 come from a reading of the two
 changes after RTL freeze (the staged reset release and the covariance pair
 registers) by readers who had no part in them. None of them is a functional
-fault, so they are residual risks, and each one that is not covered says so. Every adopted fix is part of the
+fault, so they are residual risks, and each one that is not covered says so. E1 to E11 come from a reading
+of the plan of release 1.1 (section Release 1.1 engineering change of the
+specification) and its trial layouts, by readers who had no part in it. Every adopted fix is part of the
 Direction-finding acquisition engine specification and the Interface
 specification. The last column names the run or check that covers the case,
 not its result.
@@ -252,3 +254,97 @@ not its result.
        with ``res_data`` checked on every beat, would cover it.
      - The four-state simulation (``make xsim``) covers the first 200
        cycles of the covariance phase only. The rest is not covered.
+   * - E1
+     - The plan took a diode's 5 fF as a few picoseconds of slew on any
+       memory input. ``A_DIN[52]`` of covariance bank 1 has 12.9 ps of slew
+       margin at slow in run r29 (0.5823 of 0.5952 ns), and its driver
+       ``u_covariance.parked_q[1][20]`` adds 6.2 ps per fF, so 5 fF there
+       would break the limit by about 18 ps.
+     - minor
+     - The matrix A pins that get diodes have over 420 ps of margin. The plan
+       now says that a diode on a net without margin must be a buffer
+       instead.
+     - The sign-off of release 1.1, electrical check at slow.
+   * - E2
+     - With every input diode kept, trial r33's routing left 9 input nets
+       over the antenna limit in ``check_antennas``, 8 snapshot inputs and
+       ``bcast_in[42]``, each with its diode 42 to 160 um away in full rows
+       and joined only on Metal4 or above. ``snap_data[205]`` read 262.25
+       of 200 at Metal5. The route stage stopped only on router markers, not
+       on antenna nets left after its rounds.
+     - serious
+     - An input diode that legalizes more than 20 um from its gate is taken
+       out again, and that net keeps release 1.0's wiring (414 of 496
+       gates). The final stage fails if ``check_antennas`` finds a net. The
+       listed gates get their diodes first.
+     - ``eco/final.tcl`` (``check_antennas``), the strict deck in the
+       sign-off of release 1.1, and ``reports/eco_diodes.tsv``.
+   * - E3
+     - A spare flop used by a fix joins a clock leaf, and 952 of release
+       1.0's 1,744 leaf nets already drive 8 pins, the kit's fanout limit.
+       For 43 of the planned spare flops no leaf with room lay within 50 um
+       (``spare_101_flop``: nearest leaf 27 um away and full, nearest with
+       room 157.5 um).
+     - moderate
+     - Each cluster holds a spare ``sg13g2_buf_16``, the leaf master, so a
+       fix can split a full leaf.
+     - The floorplan check's count by master. A fix that uses a flop is
+       timed again at every corner.
+   * - E4
+     - The planned spare flop ``sg13g2_dfrbp_1`` has no scan input, so a
+       fix that uses it adds a flop outside every chain.
+     - moderate
+     - The spare flop is ``sg13g2_sdfrbpq_1``, the design's scan flop, with
+       ``SCD`` and ``SCE`` tied, on a third tie cell of its own.
+     - The scan check (spare flops in no chain, every input on their tie
+       net).
+   * - E5
+     - A lattice row lay 0.08 um above the corridor's top, and 67 cells of
+       20 clusters legalized into the corridor's top rows.
+     - minor
+     - Lattice sites keep 20 um from the corridor.
+     - The floorplan check (no spare in the corridor).
+   * - E6
+     - Two clusters fell in the snapshot gap and took 223 um2 of its last
+       wide gaps, where the input diodes needed them.
+     - minor
+     - The diodes are legalized before the spares, and no site is taken
+       where less than 15% of the rows within 20 um is free.
+     - ``reports/eco_spares.tsv`` of the place stage.
+   * - E7
+     - ``repair_antennas`` names its diodes ``ANTENNA_`` with a number, as
+       release 1.0's 229 are named, so the frozen check would count the
+       antenna rounds' diodes of the change as logic changes.
+     - moderate
+     - The final stage renames every antenna cell that release 1.0's
+       database lacks to ``eco_antenna_round_`` with a number.
+     - The frozen check of the sign-off of release 1.1.
+   * - E8
+     - Fill placed again after the change differs from release 1.0's (6,277
+       of its fillers gone and 268 with another master in a trial), and
+       the frozen check keeps placement.
+     - minor
+     - ``FILLER_*`` is an exception of the frozen check, with its reason.
+     - The frozen check of the sign-off of release 1.1.
+   * - E9
+     - The plan gave a count of distant diodes without saying how the
+       distance was measured, and another measure gives another count.
+     - minor
+     - The distance is between the pins' centres, in x plus y.
+     - ``reports/eco_diodes.tsv``.
+   * - E10
+     - The strict deck reports polygons only. The listed gate inside matrix
+       A lies 53 um from the pin edge, and six pins lie within 3 um of its x
+       position, so no step named its net.
+     - moderate
+     - The three signal pins among them (``B_ADDR[4]``, ``B_ADDR[5]``,
+       ``A_ADDR[5]``) get diodes. The three BIST pins are on tie nets,
+       which the tie cell's diffusion protects.
+     - The strict deck in the sign-off of release 1.1 (nothing inside
+       matrix A).
+   * - E11
+     - Both tie cells of a planned cluster were tie-low, so a fix that
+       needs a constant 1 had no source in the cluster.
+     - minor
+     - Each cluster holds an ``sg13g2_tiehi`` with its output open.
+     - The floorplan check's count by master.

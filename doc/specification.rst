@@ -872,6 +872,27 @@ Changes after the freeze:
        ``b_upper[0]`` on the same subtraction, and -0.252 ns from
        ``a_pipe_kind[1]`` through the start decode and two fanout trees of
        ``sg13g2_buf_1`` into the select of ``x[3]``.
+   * - Release 1.1 adds assertions and nothing else. ``dfa_window`` asserts
+       that each port reaches the banks in its own cycle and that the read
+       data register follows the macro outputs by one cycle, ``dfa_beam``
+       that the sample select follows the step tag that its address
+       assertion checks, and ``dfa_covariance`` and ``dfa_eigen`` that the
+       window read sequence, the store read path and the load hold their
+       reset values when the core reset ends. Release 1.0's files in
+       ``rtl/`` stay as they are. The assertions stand in ``eco/rtl.patch``,
+       which ``make eco-rtl`` applies to a copy, and the synthesis front end
+       reads the same design from the copy as from ``rtl/``, so the routed
+       database of release 1.0 is kept.
+     - The faulty copies of ``make latency`` (Verification, sections
+       Faulty copies and Lost resets). No assertion of release 1.0 failed on
+       four of the eight copies with a register stage added or removed (a
+       stage in the window's write path, the read data register added or
+       removed, and the read data and step tags together), and the copy
+       with the write path stage passed the top-level run. Of 32 copies with
+       one lost reset in the covariance's window read sequence and store
+       read path and in the eigensolver's load, the ``reset_core`` run
+       passed 30. With the assertions, and two more load resets in the
+       bench, every one of the 8 and the 32 fails.
 
 Sizes and margins
 =================
@@ -1085,6 +1106,228 @@ the 5% derate.
 After the setup time and the derate, each pass-through port segment has about
 3.4 ns, so the stages are kept near the edges and the middle segment carries
 the length.
+
+Release 1.1 engineering change
+==============================
+
+Release 1.1 changes the routed layout of release 1.0 and nothing before it.
+Make rebuilds release 1.0's final database from the unchanged RTL and stage
+scripts, and the scripts in ``eco/`` start from that database. They add
+antenna diodes and spare cells in the free sites of the rows, with every cell
+of release 1.0 locked in place, and route only the nets of the new cells and
+the nets that gain a diode. Pins, pin order, outline, clock tree, placement
+and logic stay as they are. The sign-off of release 1.1
+(``signoff/dfa_eco.toml``, with the same limits) holds its layout to release
+1.0's final database in its frozen check, and the new cells and the fill are
+its only exceptions. The settings are in ``eco/settings.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - ``eco/place.tcl``
+     - Fillers are removed, the diodes and then the spare clusters are
+       created at their targets, and each group is legalized with every
+       other cell locked (``1_place.odb``).
+   * - ``eco/route.tcl``
+     - Guides for every net, detailed routing of the nets without wires, and
+       antenna rounds and marker clearing as in the routed repair of release
+       1.0, then fill (``2_route.odb``). The router's thread count is fixed,
+       so that the result repeats.
+   * - ``eco/final.tcl``
+     - The diodes of the antenna rounds are renamed with the change's
+       prefix, ``check_antennas`` must find nothing, and the final database,
+       DEF, netlist and extraction are written (``9_final.odb``). GDS and
+       hand-off views follow as for release 1.0.
+
+Antenna diodes
+--------------
+
+The sign-off's antenna check judges each net with the antenna values of the
+cells' and memories' abstracts, and finds no violation in release 1.0. The
+kit's antenna deck counts the diffusion of a net's driver as protection on
+every layer, although while the lower layers are processed a driver that only
+a higher metal joins is not yet connected. Its copy in
+``build/dfa_eco/decks/antenna_strict.drc``, which make writes from the kit's
+deck, counts diffusion only on the layers at and above the first that joins
+it to the gate. It runs in the sign-off of release 1.1 as an own deck. On
+release 1.0's GDS (run r31) it finds 30 items (rule Ant.b on Metal3 to
+TopMetal2) at the two gate polygons of each of four inputs, with ratios of
+201.2 to 208.0 against the limit of 200.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 36
+
+   * - Gate
+     - Net
+     - Ratio
+     - Place
+   * - inside matrix A, 53 um from its pin edge
+     - not named by the deck
+     - 208.0
+     - below the pins ``B_ADDR[4]``, ``B_ADDR[5]``, ``A_ADDR[5]``
+   * - ``hold20866/A``
+     - ``net21193``
+     - 202.0
+     - channel between covariance banks 2 and 3
+   * - ``hold19932/A``
+     - ``snap_data[155]``
+     - 201.3
+     - snapshot gap, beside window bank 2
+   * - ``hold19584/A``
+     - ``snap_data[63]``
+     - 201.2
+     - snapshot gap, beside window bank 1
+
+The block's inputs have no driver in this layout at all, so their gates are
+protected only once the chip's top level is built. Diodes are
+``sg13g2_antennanp`` cells (1.44 x 3.78 um, 2.02 um2 of diffusion, 1.1 fF of
+input capacitance at slow), named ``eco_antenna_`` with a number, each on one
+net. The distance of a diode from its gate is measured between the centres of
+their pins, in x plus y.
+
+- The gates that the deck lists, and the three signal pins of matrix A
+  nearest the listed gate inside it, get a diode first, so that they take the
+  nearest free sites. ``eco/antenna_pins.tsv`` names them by instance and
+  pin. The BIST address pins near that gate are on tie nets, whose tie cell's
+  diffusion protects them.
+- Every other gate on a block input gets a diode, unless one lies within
+  20 um (``ECO_DIODE_REACH``) already. A diode that legalizes farther than
+  20 um from its gate is taken out again. A distant diode joins its gate only
+  where the router's wire reaches it, often on Metal4 or above, and the wire
+  of its branch then loads the gate on the layers below. In a trial with
+  every diode kept (run r33), ``check_antennas`` found 9 input nets over the
+  limit, each with its diode 42 to 160 um away.
+
+On release 1.0's layout 6 diodes go to the listed gates and pins. Of the 515 gates
+on the 518 inputs, 19 already have a diode within 20 um, and 82 of the
+other 496 get one. The other 414 lie in rows that are nearly
+full near the snapshot and pass-through pins (the north 90 um of the snapshot
+gap has 7% free area, mostly in gaps narrower than a diode), with no free
+site within 20 um. Their nets keep release 1.0's wiring, and the LEF view's
+antenna values give the chip's router their gate area, so that the chip can
+protect them. ``reports/eco_diodes.tsv`` of the place stage lists every
+diode with its distance and whether it was kept.
+
+A diode adds its 1.1 fF and its wire to the net, which only adds delay. In
+release 1.0 (run r29, extracted, func) the memory inputs have a worst setup
+slack of 0.672 ns at slow (``A_MEN`` of window bank 3) and a worst hold slack
+of 0.100 ns at fast (``A_DIN[24]`` of covariance bank 0), which is the
+block's worst hold slack. The least slew margin on a memory input is 12.9 ps
+at slow (``A_DIN[52]`` of covariance bank 1), where 5 fF would take about
+31 ps, so a diode on such a net would need a buffer instead. The three matrix
+A pins that get diodes have more than 420 ps of slew margin. On the inputs,
+``res_ready`` has the least setup slack, 0.089 ns at slow, and its diode lies
+13 um from its gate. The sign-off of release 1.1 judges slew, capacitance and
+slack with every diode in place.
+
+After detailed routing, the flow's antenna rounds (``check_antennas`` and
+``repair_antennas``, up to three) mend what the new wires break, and the
+final stage fails if ``check_antennas`` still finds a net. The strict deck
+then judges the GDS in the sign-off. A gate that it lists there is added to
+``eco/antenna_pins.tsv``, and the change is run again from its first stage.
+
+``write_abstract_lef`` writes no antenna values. A step after it
+(``scripts/lef_antenna.py``) adds to each signal pin of the LEF view the
+gate area and diffusion area on the pin's net, and the net's metal and cut
+areas by layer inside the block, from the final DEF and the cells' LEF
+views, so that the chip's router can check the nets that cross the block's
+edge. The areas are totals of the whole net, not of the part that each layer
+joins to the pin.
+
+Spare cells
+-----------
+
+Spare gates serve later fixes that change metal only. They form clusters of
+one cell each of the common functions, with their inputs tied low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 16 40
+
+   * - Name
+     - Master
+     - Area (um2)
+     - Inputs tied low by
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 7.26
+     - ``tie_low0``
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 10.89
+     - ``tie_low0``
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 10.89
+     - ``tie_low0``
+   * - ``a21oi``
+     - ``sg13g2_a21oi_2``
+     - 14.52
+     - ``tie_low0``
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 19.96
+     - ``tie_low1``
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 14.52
+     - ``tie_low1``
+   * - ``clock``
+     - ``sg13g2_buf_16``
+     - 45.36
+     - ``tie_low1``
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - ``tie_low2`` (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+   * - ``tie_low0`` to ``tie_low2``
+     - ``sg13g2_tielo``
+     - 3 x 7.26
+     -
+   * - ``tie_high``
+     - ``sg13g2_tiehi``
+     - 7.26
+     - output open
+
+A cluster has 186.9 um2 of gates. The clusters take about 1% of the
+standard-cell area, which is 1,578,802 um2 in release 1.0, so 84 clusters
+are wanted. Their targets lie on a square lattice over the core. The lattice
+leaves out the pass-through corridor (162 um at mid height) and the
+memories, each with 20 um around it, and every site where less than 15% of
+the rows within 20 um is free, such as the snapshot gap, where the input
+diodes need the last free sites. The pitch is the one that gives the count
+nearest the wanted one, 155.0 um for 84 clusters (15,700 um2, 0.99%), so
+every unit gets spares in proportion to its standard-cell area. The diodes
+are legalized first, and then the clusters' cells with every other cell
+locked. The integration notes list the clusters by unit.
+
+Each cell of cluster k is named ``spare_k_`` and its name in the table, and
+the tie nets are ``spare_k_low0`` to ``spare_k_low2``. A tie cell drives at
+most 8 inputs, the kit's fanout limit. Outputs are open. With ``RESET_B``
+low the flop is held in reset, so its output is constant and its clock pin
+is no load of the clock tree. The gates carry ``dont_touch``, so that no
+repair or resizing uses or removes them, and every spare is placed as fixed.
+
+A metal-only fix uses a spare as follows. The wires of the spare's tie net
+are cut on Metal1 and above, the inputs are joined to their logic nets and
+the output is routed to its loads. An input that the fix leaves unused stays
+on its tie net, and ``tie_high`` gives a constant 1. The front-end layers
+stay unchanged. The spare flop is a scan flop, so that a fix can splice it
+into a chain through ``SCD`` and ``SCE``. Its clock pin must join a clock
+leaf of the domain and clock gate of the logic that it serves. The leaves are
+``sg13g2_buf_16`` outputs, and 952 of release 1.0's 1,744 leaf nets already
+drive 8 pins, so a fix that finds no leaf with room nearby drives the flop
+from the cluster's own ``sg13g2_buf_16`` on a branch of that leaf. A fix
+that uses a flop must be timed again for skew and hold at every corner.
+
+The floorplan check and the scan check know the prefix ``spare_``. They
+count the spares by master in the final database, and fail on a spare that
+is connected to anything but its own tie nets, moved from its legalized
+place, or missing, and on a spare flop in a scan chain.
 
 Test plan
 =========

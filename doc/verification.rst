@@ -10,7 +10,10 @@ project's own complete this: a four-state reset simulation of the synthesized
 netlist, a four-state simulation of the RTL over whole acquisitions and core
 resets, a shift simulation through the scan chains of the placed netlist, and
 the datapath unit testbenches, which measure the capture and read latencies.
-Their make targets are defined in ``tests/checks.mk``.
+Their make targets are defined in ``tests/checks.mk``. Release 1.1 adds
+assertions to the RTL as ``eco/rtl.patch``, which ``make eco-rtl``
+(``eco/rtl.mk``) applies to a copy of ``rtl/`` in ``build/dfa_eco/rtl``
+together with a ``design.json`` that points at the copy.
 
 .. list-table::
    :header-rows: 1
@@ -38,19 +41,29 @@ Their make targets are defined in ``tests/checks.mk``.
      - 8 chains balanced within one flop, each delivering its pattern after
        exactly its length, and a capture that is the same from two random
        start states
+   * - ``eco-rtl``
+     - ``rtl/``, ``eco/rtl.patch``, ``ECO_BUILD`` (``build/dfa_eco``)
+     - about 7 seconds
+     - the patch applies without fuzz, and the synthesis front end reads
+       the same design from the copy as from ``rtl/`` but another one from a
+       copy with a functional change
    * - ``latency``
-     - the RTL in ``rtl/``, ``LATENCY_BUILD`` (``build/latency``)
-     - about 2.5 to 3 minutes on 2 cores
+     - ``LATENCY_RTL`` (the copy of ``eco-rtl``), ``LATENCY_BUILD``
+       (``build/latency``)
+     - about 7 minutes on 2 cores
      - ``capture_tb`` and ``datapath_tb`` at ``LAGS`` 4 measure 2 cycles
        from snapshot valid to window write and 3 cycles from window read
-       address to beam operand, and each of eight copies of the RTL with a
-       register stage added or removed fails its unit testbench
+       address to beam operand, each of eight copies of the RTL with a
+       register stage added or removed fails its unit testbench and stops
+       the top-level testbench on an assertion, each of 32 copies with a
+       lost reset fails the top-level ``reset_core`` run, and the
+       eigensolver's unit testbenches pass
 
 ``CHECK_JOBS`` (2) sets the cores that a target uses. A check that cannot run
 fails: a missing netlist, tool or model file, a build error or a run without
-its pass line all end the target with an error. CI runs ``xsim-rtl`` and
-``latency`` on the RTL and ``xsim`` on the synthesized netlist, and ``make
-signoff`` runs all three after the layout.
+its pass line all end the target with an error. CI runs ``xsim-rtl`` on the
+RTL, ``latency`` on the copy of ``eco-rtl`` and ``xsim`` on the synthesized
+netlist, and ``make signoff`` runs all three after the layout.
 
 Latencies and throughput
 ========================
@@ -84,6 +97,13 @@ which run.
      - the same counts
      - the top-level testbench on RTL in the sign-off command (``make
        bench``, CI, ``make signoff``) and both unit testbenches
+   * - snapshot valid to window write
+     - the write assertion of ``dfa_window`` (release 1.1)
+     - the window's write port and the banks' address
+     - the same cycle
+     - the top-level testbench on the copy of ``make eco-rtl`` (release
+       1.1's sign-off), its runs on the copies of ``make latency``, and both
+       unit testbenches
    * - window read address to beam operand
      - ``datapath_tb``
      - ``window_read_addr`` at the window's read port, for the beamformer's
@@ -98,6 +118,14 @@ which run.
      - the same word
      - the top-level testbench on RTL in the sign-off command, and
        ``datapath_tb``
+   * - window read address to beam operand
+     - the read assertions of ``dfa_window`` and the select assertion of
+       ``dfa_beam`` (release 1.1)
+     - the window's read port and the banks' address, the macro outputs and
+       the read data register, and the sample select and the step tag of
+       the address assertion
+     - the same cycle, one cycle, and channel ``step[2:0]``
+     - as the write assertion of ``dfa_window``
    * - one sweep
      - top-level testbench, ``SWEEP_CYCLES``
      - the register, read over APB after every acquisition
@@ -116,7 +144,7 @@ which run.
      - ``tb_eigen``
      - successive ``sweep_mark`` pulses of ``dfa_eigen``
      - 15,000
-     - ``make -f tests/units/eigen/Makefile`` only
+     - ``make latency``, CI, ``make signoff``
 
 Only the sweep count is measured at the block's ports. The specification
 places no port event at a fixed distance from a window write or a beam
@@ -146,7 +174,11 @@ snapshot is accepted, a write of the even word with ``snap_data[127:0]`` of
 the previous cycle and ``snap_valid`` high in that cycle, and in the next
 cycle a write of the odd word of the same snapshot with ``snap_data[255:128]``
 of two cycles before. They look at the capture unit's ports only and do not
-see the window.
+see the window. Release 1.1 adds an assertion of ``dfa_window`` that requires
+the banks' address to be the write port's address in every cycle of a write,
+so a stage between the write port and the banks stops the run at the second
+half of the first snapshot. It does not see the enable and data connections
+of the banks, which are wired straight from the ports.
 
 A copy of the RTL with a second input register in ``dfa_capture`` was run in
 the top-level testbench (``+test=sweeps``). The assertion stopped the run in
@@ -183,6 +215,19 @@ never looks at the data, so a stage added to or removed from ``dfa_window``'s
 read data register, or added to the data and to the step tags together,
 passes it.
 
+Release 1.1 closes the path from the address register to the operand
+registers with three assertions. ``dfa_window`` requires the banks' address
+to be the read port's address in every cycle of a read, and its read data
+register to hold the macro outputs of the cycle before in every cycle out of
+reset. The macro answers a read on the next edge, as the kit's model does.
+``dfa_beam`` requires the sample select to take channel ``step[2:0]`` of the
+read data with the step tag that its address assertion checks. The load of
+the select into the operand registers is not asserted, because yosys's slang
+front end rejects ``operand_sample[b]`` in an assertion as an unsupported
+operation on a memory variable. A stage added to or removed from the read
+data register fails the read data assertion at the first covariance read, and
+a third step tag fails the select assertion in the first pass.
+
 Sweep count
 -----------
 
@@ -210,8 +255,10 @@ added sweeps. It does not see a first sweep of another length, since every
 acquisition has one.
 
 ``tb_eigen`` checks the interval between ``sweep_mark`` pulses of
-``dfa_eigen`` against 15,000. No target of the Makefile and no CI step runs
-it.
+``dfa_eigen`` against 15,000, besides the rotations, weights, eigenvalues and
+applied shift of nine cases at one and two sweeps against the model. ``make
+latency`` runs it with ``tb_angle`` and ``tb_rotate`` on the copy of ``make
+eco-rtl`` (``make -f tests/units/eigen/Makefile all``, about 40 seconds).
 
 Where the assertions are active
 -------------------------------
@@ -227,89 +274,163 @@ simulate the RTL as yosys reads it without assertions, and from ``make
 xsim-rtl``, which removes them. The unit testbenches are built with
 ``--assert``.
 
+The assertions of release 1.1 stand only in the copy that ``make eco-rtl``
+writes to ``build/dfa_eco/rtl``, and ``build/dfa_eco/design.json`` names that
+copy for release 1.1's sign-off configuration. The flow's synthesis reads the
+RTL with ``--ignore-assertions``. ``scripts/compare_rtl.py``, a step of ``make
+eco-rtl``, reads ``rtl/`` and the copy with the same front end options, then
+runs ``proc`` and ``opt_clean`` and requires the two netlists that
+``write_verilog -noattr`` writes to be equal, so the patch leaves the design
+that synthesis sees unchanged and release 1.0's netlist and layout stand for
+release 1.1. It also reads the copy with its assertions and ``chformal
+-remove``, as ``make xsim-rtl`` does, and, as its self-test, a copy with
+``read_data <= ~bank_data`` in ``dfa_window``, which must differ. ``make
+xsim-rtl`` with ``XSIM_RTL_FILES`` set to the files of
+``build/dfa_eco/design.json`` passed on the copy (``XSIM-RTL PASS: case
+sweeps_one``, 220 seconds). On the
+current patch the two netlists are equal (12,567 lines) and the self-test copy
+differs at line 12,522. Given the faulty copy ``read_data_stage_removed`` in
+place of the patched copy, the script fails with ``COMPARE-RTL FAIL: the
+synthesis front end reads another design, line 12521: 'reg [127:0]
+read_data;' against 'wire [127:0] read_data;'``.
+
 Faulty copies
 -------------
 
 ``make latency`` ends with ``tests/units/datapath/faults.py``, which copies
-``rtl/`` under the build folder, changes one register stage in the copy, and
-runs the unit testbench with ``+verilator+error+limit`` so that it reaches its
-own verdict after any failed assertion. The capture copies run ``capture_tb``
-and the read copies ``datapath_tb`` on the case ``workload_a`` at ``LAGS`` 4,
-as in the target's run of the unchanged RTL. A copy passes the self-test only
-if the testbench's latency check fails, and, where the table names an
-assertion, that assertion fails too. A copy that does not build fails the
+the RTL of ``LATENCY_RTL`` (release 1.1's copy) under the build folder, changes
+one register stage in the copy, and runs the unit testbench with
+``+verilator+error+limit`` so that it reaches its own verdict after any failed
+assertion. The capture copies run ``capture_tb`` and the read copies
+``datapath_tb`` on the case ``workload_a`` at ``LAGS`` 4, as in the target's
+run of the unchanged RTL. The script then builds the top-level testbench on
+the copy with the warning and initialization options of the sign-off
+command's bench build, the kit's SRAM models and
+``tests/models/sg13g2_cells.sv``, unoptimized, and runs ``+test=workload``
+with ``+verilator+seed+1``, which reaches the fill, the covariance and the
+first pass within its first 400 us. A copy passes the self-test only if the
+testbench's latency check fails, an assertion of each module that the table
+names fails in the unit testbench, and the top-level run is stopped by a
+failed assertion of one of them. A copy that does not build fails the
 self-test.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 28 26 22
+   :widths: 20 22 22 18 18
 
    * - Copy
      - Change
      - Unit testbench
-     - Assertions
+     - Assertions failed in it
+     - Top-level run, release 1.0 and 1.1
    * - ``capture_stage_added``
      - second input register in ``dfa_capture``
      - halves written 2 and 3 cycles after ``snap_valid``, at the port and
        at the macros
      - both of ``dfa_capture``, 808 and 807 times
+     - stopped by ``dfa_capture`` at 3.491 us in both
    * - ``capture_stage_removed``
      - input register of ``dfa_capture`` removed
      - halves written 0 and 1 cycles after ``snap_valid``
      - both of ``dfa_capture``, 808 times each
+     - stopped by ``dfa_capture`` at 3.491 us in both
    * - ``window_write_stage_added``
      - write port of ``dfa_window`` registered ahead of the banks
      - 1 and 2 cycles at the port, 2 and 3 at the macros
-     - none
+     - the write assertion of ``dfa_window``, 1,612 times (none in release
+       1.0)
+     - ``BENCH PASS`` in 1.0, stopped by the write assertion at 3.491 us in
+       1.1
    * - ``read_address_stage_added``
      - second address register in ``dfa_beam``
      - no count from 1 to 6 holds, 3 cycles wrong for 130,976 of 131,072
        operands
      - ``dfa_beam``, 16,384 times
+     - stopped by ``dfa_beam`` at 350.566 us in both
    * - ``read_address_stage_removed``
      - address register of ``dfa_beam`` removed
      - no count holds, 3 cycles wrong for 130,974 operands
      - ``dfa_beam``, 16,384 times
+     - stopped by ``dfa_beam`` at 350.566 us in both
    * - ``read_data_stage_added``
      - second read data register in ``dfa_window``
      - no count holds, 3 cycles wrong for 16,384 operands (channel 0 of
        every word)
-     - none
+     - the read data assertion of ``dfa_window``, 25,088 times (none in
+       release 1.0)
+     - 1.0: ``ERROR 350487.932 ns, clk cycle 40305: acquisition 0
+       (workload_a) beat 0`` with other weights; 1.1: stopped by the read
+       data assertion at 7.979 us
    * - ``read_data_stage_removed``
      - read data register of ``dfa_window`` removed
      - no count holds, 3 cycles wrong for 16,382 operands
-     - none
+     - the read data assertion, 25,088 times (none in release 1.0)
+     - as the copy above, stopped at 7.970 us in 1.1
    * - ``read_stage_added_in_step``
      - second read data register in ``dfa_window`` and a third step tag in
        ``dfa_beam``, so every operand is right one cycle late
      - read latency 4, ``beam_latency`` 23, every beam output equal to the
        model (the covariance entries differ, since the covariance reads the
        same register)
-     - none
+     - the read data assertion 25,088 times and the select assertion of
+       ``dfa_beam`` 130,974 times (none in release 1.0)
+     - as ``read_data_stage_added``, stopped by the read data assertion at
+       7.979 us in 1.1
 
-The copies of ``dfa_window`` and the last copy pass every assertion. They
-stand in the self-test with no assertion required, and are listed under Known
-weaknesses. Copies whose latency check passes, such as a copy that changes
-only a comment, fail the self-test with a ``MISS`` line.
+The release 1.0 column comes from ``faults.py --rtl rtl``, which makes the
+same copies from ``rtl/``. It ended ``FAIL faults: 8 faulty copies and 0 lost
+resets, 9 misses``, one for each missing assertion of the table. Three of the
+copies that release 1.0's assertions missed still fail its top-level bench at
+the ports, because the covariance reads the same read data register and the
+weights then differ from the model. Only the window's write stage passed
+every check of the top-level run. Copies whose latency check passes, such as
+a copy that changes only a comment, fail the self-test with a ``MISS`` line.
+
+The same script also makes one copy in which the reset of each of 32
+registers is skipped when the run has a plusarg of that register's own
+(``+lost_reset:window_read:``, for example). The registers are the window
+read sequence and the store read path of ``dfa_covariance`` (``window_read``,
+``window_read_addr``, ``read_group``, ``read_request``, ``read_bank``,
+``read_addr``, ``read_pending``, ``pending_bank``, ``output_bank``,
+``output_pair``, ``bank_register``, ``pair_register``) and the load of
+``dfa_eigen`` (``phase``, ``load_count``, ``store_read``,
+``store_read_entry``, ``store_pipe``, ``store_data``, ``diagonal_entry``,
+``entry_count``, ``trace``, ``shift``, ``applied_shift``, ``round_constant``,
+``load_sum``, ``load_q_held``, ``load_i_ready``, ``load_q_ready``,
+``load_row``, ``load_column``, ``init_count``, ``init_active``). The copy is
+built optimized as above. Without a plusarg it must pass ``+test=reset_core``
+and ``+test=workload``, and with each plusarg in turn the ``reset_core`` run
+must fail. The results are in the section Core resets alone.
 
 Results on this revision
 ------------------------
 
-``make latency LATENCY_BUILD=build/latency-work/make`` took 2 minutes 46
-seconds (4 minutes 35 seconds of processor time), beside a sign-off run of
-another checkout. Two earlier runs of the target took 2 minutes 16 seconds
-and 2 minutes 22 seconds.
+``make latency`` with ``CHECK_JOBS`` 2 took 6 minutes 51 seconds (11 minutes
+of processor time), beside a sign-off DRC run of another checkout, and 4
+minutes 54 seconds with ``CHECK_JOBS`` 4. A run before the unoptimized builds
+of the stage copies took 8 minutes 6 seconds.
+Release 1.0's target, without the top-level runs, the lost resets and the
+eigensolver benches, took 2 minutes 58 seconds beside the same run.
 
 ::
 
-    fill every other cycle: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
-    fill every cycle: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
-    fill spacing 2 and 3 after reset: half 0 written 1 to 1 and half 1 2 to 2 cycles after snap_valid at the write port, 1 to 1 and 2 to 2 at the macros
+    same design for synthesis: 12567 lines of elaborated netlist
+    assertions read and removed
+    self-test: a copy with 'read_data <= ~bank_data;' in dfa_window.sv differs at line 12522: 'wire _0_;' against 'wire _00_;'
+    COMPARE-RTL PASS
     capture_tb: 9478 checks, 0 errors
     PASS capture_tb
     PASS datapath
-    PASS faults: 8 faulty copies, 0 misses
-    LATENCY PASS: capture and read latencies, and every faulty copy caught
+    LOST RESET none, +test=reset_core: BENCH PASS
+    LOST RESET none, +test=workload: BENCH PASS
+    PASS faults: 8 faulty copies and 32 lost resets, 0 misses
+    tb_angle: BENCH PASS
+    tb_rotate: BENCH PASS
+    tb_eigen workload_b 2 sweeps: BENCH PASS
+    LATENCY PASS: capture and read latencies, every faulty copy caught, eigensolver unit benches
+
+``tb_eigen`` passed all 18 runs (nine cases at one and two sweeps), and
+``tb_angle`` and ``tb_rotate`` passed 4,000 vectors each.
 
 The three cases at ``LAGS`` 4 (``workload_a``, ``random``, ``periodic``) each
 gave ``FIGURE read_latency 3`` over 131,072 operand comparisons, with every
@@ -351,10 +472,8 @@ every acquisition used.
 Nine more acquisitions in the runs ``workload``, ``rank1``, ``weak``,
 ``special``, ``reset_apb`` and ``reset_core`` had the interval of their
 reference at the same sweep count. The runs ``reset_both`` and
-``reset_cycles`` printed no comparison. ``make -f
-tests/units/eigen/Makefile eigen`` with the cases ``workload_b`` and ``zero``
-at 2 sweeps passed (``BENCH PASS``, 894 checks passed in each). The capture and
-read latencies were not measured on a netlist. In the release run r30 the
+``reset_cycles`` printed no comparison. The capture and read latencies were
+not measured on a netlist. In the release run r30 the
 sign-off command's gate-level runs of the synthesized and final netlists
 printed one sweep of 15,000 cycles at the ports in each of the runs
 ``sweeps``, ``apb``, ``backpressure`` and ``special`` (32 lines, every one
@@ -402,10 +521,15 @@ covariance and load phases read ``STATUS`` just before ``rst_n`` falls and
 require the phase that they aim at. Each reset lasts 300 to 400 ns and carries
 an APB read and write that must end with ``pslverr``. It is followed by the
 first APB access and snapshot after the reset and a check of every register's
-reset value. The resets in the passes, the covariance phase and the load
-phase are each followed by a whole acquisition whose beats are all compared
-with the model, together with its sweep and pass figures, ``ACQ_COUNT`` and
-``DROP_COUNT``.
+reset value. Two more acquisitions are each reset in the load phase on a
+fixed ``clk`` cycle after their last snapshot, 8,880 and 8,881 cycles
+(``LOAD_RESET_CYCLE`` and one more), about 160 cycles into the load's main
+store reads, after a ``STATUS`` read that must show phase 3 and end before
+that cycle. The two cycles are one apart, so that each register that is set
+in every second cycle of the store reads is set at one of them. The resets in
+the passes, the covariance phase and the load phase are each followed by a
+whole acquisition whose beats are all compared with the model, together with
+its sweep and pass figures, ``ACQ_COUNT`` and ``DROP_COUNT``.
 
 The run ends with a check of the release edge. The Interface specification
 has the units leave reset on the third or fourth ``clk`` edge after ``rst_n``
@@ -432,15 +556,84 @@ it):
 
     reset during covariance: 5414 clk cycles after phase 2 was first read
     reset during load: 44 clk cycles after phase 3 was first read
+    reset during load, clk cycle 8880 after the last snapshot: rst_n low at clk cycle 278432
+    reset during load, clk cycle 8881 after the last snapshot: rst_n low at clk cycle 288325
     release edge, rst_n rising between clk edges: snapshots on clk edges 1 to 6 counted 000111
     release edge, rst_n rising with a clk edge: snapshots on clk edges 1 to 6 counted 000011
     BENCH PASS
 
 The three whole acquisitions after the resets matched the model in every
 beat, with ``SWEEP_CYCLES`` 15,000 and ``PASS_CYCLES`` 4,096. The run takes
-about 3 seconds, 1.3 seconds more than before these additions, and the twelve
-runs took 33.8 seconds together in ``make bench``, against the 40 seconds
-that the sign-off command allows for all runs.
+about 3.2 seconds, about 0.4 seconds more than before the two load resets.
+In ``make bench`` on this revision the bench group passed 16 of 16 items in 31
+seconds, with 20.2 seconds of simulation (the sign-off command's figure
+``rtl_simulation_s``), against the 40 seconds that it allows for all runs.
+
+Lost resets
+-----------
+
+A copy of ``dfa_covariance`` in which ``window_read`` had lost its reset
+passed the ``reset_core`` run of release 1.0. A copy of it under ``build/``
+that printed the covariance's read sequence showed why. The reset in the
+covariance phase left ``window_read`` at 1, but it also returned the sequencer
+to its idle phase,
+which closes the covariance's clock gate and takes the window from the
+covariance, since ``dfa`` qualifies each window request with its phase. For
+1,014 ``clk`` edges, through the rest of the reset and the next fill,
+``covariance_read`` stayed high and reached neither the window nor a register.
+When the gate opened for the next covariance phase, its first edge read word 0
+and advanced the read address to 1, and the next edge took
+``covariance_start``, which loads ``window_read``, the read address and the
+group afresh. The two stray words formed a snapshot flagged as the first, and
+the real first snapshot, flagged the same way, restarted the accumulators, so
+the entries, ``done`` and the load were unchanged and every port matched the
+model.
+
+Most other registers of the store read path and of the load hide a lost reset
+the same way. Each is loaded at the start of its phase, with each store read
+or in every cycle, or is cleared by the eigensolver's idle phase on the first
+edge after its gate opens, before its value reaches a port. Release 1.0's
+assertions find at most four of them, and only where a reset finds them set
+(table below). Release 1.1 therefore asserts in ``dfa_covariance`` and
+``dfa_eigen`` that these registers hold their reset values on the rising edge
+of the unit's reset. The gated clocks stop through a reset, so that edge is
+the only one that sees the unit in reset. A lost reset shows only where a
+reset finds its register away from the reset value. The resets of release
+1.0's run left ``read_pending``, ``store_read`` and ``load_i_ready``, which
+are set in every second cycle of the store reads, and ``load_row``, which
+counts rows from the load's first writes, at their reset values, and the two
+load resets on fixed cycles were added for them. The reset on cycle 8,880
+finds all four set. With the reset on cycle 8,881 alone the first three pass,
+and the registers set in the other cycles of the reads (``read_request``,
+``load_q_ready``) are found by the seeded load reset already.
+
+``make latency`` runs the copy with the 32 lost resets of the section Faulty
+copies. Each result below counts the copies that fail ``reset_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Bench
+     - Release 1.0's RTL
+     - Release 1.1's RTL
+   * - release 1.0
+     - 2 of 32: ``phase`` (``a_lane_delivery``) and ``load_q_ready``
+       (``a_load_before_reads``)
+     - 28 of 32: ``read_pending``, ``store_read``, ``load_i_ready`` and
+       ``load_row`` pass
+   * - release 1.1, with the two load resets
+     - 4 of 32: besides those two, ``store_read`` (the store's read and
+       write collision assertion) and ``load_i_ready``
+       (``a_load_before_reads``)
+     - 32 of 32, every one by the new assertions, the first at 164.767 us
+       (the reset in the sweeps) and the last at 2,421.606 us (the reset on
+       cycle 8,880)
+
+Every failure in the table is a failed assertion, which stops the run, and no
+copy failed a check at the ports. The release 1.0 bench columns come from
+``faults.py --only lost_resets`` in a checkout of release 1.0's bench, the
+others from the same script in this one.
 
 Mutants
 =======
@@ -881,6 +1074,38 @@ Each check was run once on a bad input and failed as intended.
      - ``PDK_ROOT`` set to a folder without the kit
      - ``FAIL capture: the bench does not build``, ``LATENCY FAIL: unit
        benches``, make stops with an error
+   * - ``latency``, faulty copies with the top-level run
+     - a copy of release 1.1's ``dfa_window`` changing only a comment, run
+       through ``faults.py``'s own steps
+     - top-level run ``BENCH PASS``, ``MISS comment_only_window: the unit
+       bench's latency check passes it``, ``MISS comment_only_window: no
+       assertion of dfa_window.sv fails in the unit bench``, ``MISS
+       comment_only_window: no assertion of dfa_window.sv stops the
+       top-level bench``
+   * - ``latency``, lost resets
+     - the copies made from release 1.0's ``rtl/`` (``faults.py --rtl rtl
+       --only lost_resets``)
+     - ``MISS lost reset of dfa_covariance.window_read: the reset_core run
+       passes it`` and 29 more, ``FAIL faults: 0 faulty copies and 32 lost
+       resets, 30 misses``
+   * - ``eco-rtl``, patch
+     - ``eco/rtl.patch`` with one context line of ``dfa_covariance`` changed
+       (``pair_register[output_bank]``)
+     - ``1 out of 1 hunk FAILED``, ``ECO-RTL FAIL: eco/rtl.patch does not
+       apply``, make stops with an error. The rule applies the patch without
+       fuzz, since with the default fuzz this copy applied.
+   * - ``eco-rtl``, design comparison
+     - the faulty copy ``read_data_stage_removed`` given to
+       ``scripts/compare_rtl.py`` as the changed RTL
+     - ``COMPARE-RTL FAIL: the synthesis front end reads another design,
+       line 12521: 'reg [127:0] read_data;' against 'wire [127:0]
+       read_data;'``
+   * - ``reset_core`` run, load resets on fixed cycles
+     - a copy of the bench with ``LOAD_RESET_CYCLE`` 600 cycles after the
+       covariance phase instead of 176, past the load
+     - ``ERROR 2424543.300 ns, clk cycle 278811: reset during load, clk cycle
+       9304 after the last snapshot: STATUS 00000011 before the reset,
+       expected phase 3``, the same for cycle 9305, ``BENCH FAIL``
 
 The copies for the ``sweeps`` and ``rank1`` runs, and the copy of
 ``dfa_capture`` run in the top-level testbench under Latencies and
@@ -892,14 +1117,18 @@ passed both runs in that build.
 Known weaknesses
 ================
 
-* The assertions of ``dfa_capture`` see only the capture unit's ports, and
-  that of ``dfa_beam`` only its step tags and read address. A stage added to
-  the window's write path or read data register, removed from the read data
-  register, or added to the read data and the step tags together passes every
-  assertion (section Latencies and throughput, Faulty copies). The unit
-  testbenches catch these copies, but the top-level runs in the sign-off
-  command have only the assertions for the latencies, since neither latency
-  can be seen at the ports.
+* Neither latency can be seen at the ports, so the top-level runs have only
+  the assertions for them. Release 1.0's assertions miss four of the eight
+  stage copies, and its top-level bench passes the one with a stage in the
+  window's write path. Release 1.1's assertions catch all eight, but only in
+  the copy of ``make eco-rtl``, so only a run on that copy (release 1.1's
+  sign-off and ``make latency``) has them. ``make bench`` and the mutants of
+  release 1.0 still run ``rtl/``.
+* The window's write assertion sees the banks' address only. A stage on the
+  write data or the enable alone passes every assertion, and only
+  ``capture_tb``, which samples the macro pins, catches it. The beamformer's
+  select assertion restates the select, and the load of the selected sample
+  into the operand registers is not asserted.
 * The end of the read latency, the operand registers, is read by
   hierarchical name inside ``dfa_beam``. A change of those names breaks the
   build of ``datapath_tb``, which fails the target.
@@ -910,19 +1139,26 @@ Known weaknesses
   phase but the sweeps depends on the sweep count. It is the mean over the
   added sweeps, so a first sweep of another length goes unseen there, and
   only the register shows the length of the last sweep.
-* ``tb_eigen``, which checks every sweep interval at ``dfa_eigen``, is run by
-  no target and by no CI step.
 
 * Coverage counts lines and branches, not expressions or toggles.
 * The ``reset_core`` run resets the core at one seeded point in each of the
   fill, covariance, load, sweep and pass phases. The weight and result phases
   see a core reset only where the seeded start states of ``reset_both`` fall.
-* No fault is known that only the resets in the covariance and load phases
-  catch. A copy of ``dfa_covariance`` in which ``window_read`` had lost its
-  reset passed the ``reset_core`` run, and the reason was not traced. Read
-  from the RTL, the other registers of the store read path and of the loader
-  are reset, and most of them are also cleared in the idle phase or reloaded
-  at each start, so a lost reset among them would likely go unseen too.
+* A lost reset in the covariance's window read sequence and store read path
+  and in the eigensolver's load is unseen at the ports (section Lost resets).
+  Only release 1.1's reset assertions find it, and only at a reset that finds
+  the register set. The other registers with a reset, in these two units and
+  in the others, have no such assertion, and a lost reset among them is found
+  only if a port shows it.
+* The two load resets on fixed cycles were placed from the RTL's load timing,
+  which the specification leaves free. A change of that timing moves them
+  within the load, and the self-test of ``make latency`` then shows any
+  register that they no longer find. The self-test's copy removes the reset
+  of ``bank_register`` and of ``pair_register`` in every bank and pair at
+  once, not in one alone.
+* The top-level runs of ``make latency`` use one seed and one run each
+  (``+test=workload`` for the stage copies, ``+test=reset_core`` for the lost
+  resets).
 * The release edge check finds an added release stage only because Verilator
   lets no flop see a nonblocking assignment to ``rst_n`` on the edge that
   makes it. A simulator that orders this differently gives the early release
