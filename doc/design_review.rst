@@ -317,15 +317,19 @@ not its result.
        antenna rounds' diodes of the change as logic changes.
      - moderate
      - The final stage renames every antenna cell that release 1.0's
-       database lacks to ``eco_antenna_round_`` with a number.
-     - The frozen check of the sign-off of release 1.1.
+       database lacks to ``eco_antenna_round_`` with a number, so the
+       change's diodes are known by name. The frozen check takes diodes as
+       physical cells and found no change in them (run r35), so they need
+       no exception.
+     - The frozen check of the sign-off of release 1.1 (run r35).
    * - E8
      - Fill placed again after the change differs from release 1.0's (6,277
        of its fillers gone and 268 with another master in a trial), and
        the frozen check keeps placement.
      - minor
-     - ``FILLER_*`` is an exception of the frozen check, with its reason.
-     - The frozen check of the sign-off of release 1.1.
+     - None needed. The frozen check takes fill as physical cells and found
+       no change in it (run r35). Its exceptions are the spare cells alone.
+     - The frozen check of the sign-off of release 1.1 (run r35).
    * - E9
      - The plan gave a count of distant diodes without saying how the
        distance was measured, and another measure gives another count.

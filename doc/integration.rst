@@ -293,11 +293,119 @@ Both edges meet their budgets of 4.7 ns. At slow, ``bcast_in`` has at least
 the second. At fast, the hold slacks are 0.139 ns and 0.141 ns. The middle
 segment is a full ``clk`` cycle inside the block.
 
+Antenna
+=======
+
+Release 1.1 adds ``sg13g2_antennanp`` diodes (``eco_antenna_`` with a number)
+on the nets that the kit's antenna deck, with a driver's diffusion counted
+only on the layers that join it, lists in release 1.0, and beside the gates
+of the block's inputs where a free site lies within 20 um of the gate
+(Direction-finding acquisition engine specification, section Release 1.1
+engineering change). In run r34, 82 input gates got a diode, 19 had one
+already, and 414 have none inside the block, because the rows near the
+snapshot and pass-through pins are full. The chip's wiring to those pins
+adds to the metal that their gates see, so the chip's router must check
+and protect them from the LEF view's antenna values.
+
+The LEF view carries, on each signal pin, the gate area and the diffusion
+area on the pin's net inside the block and the net's metal and cut areas by
+layer (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``, ``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``), written by ``scripts/lef_antenna.py`` from the
+final DEF. The areas are totals of the whole net on each layer, and a gate
+area is counted on every layer even where the gate joins the pin only
+through a higher one, which is optimistic on the lower layers. Metal inside
+the cells and memories and the pin shape itself are not counted. 880 of the
+883 signal pins carry lines. ``pprot[2:0]`` reach nothing inside the block.
+
+Spare cells
+===========
+
+Release 1.1 holds 84 clusters of spare cells for fixes that change metal
+only, each with one ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, ``sg13g2_buf_4``, ``sg13g2_buf_16``
+and ``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo`` that tie every input low, and
+an ``sg13g2_tiehi`` with its output open. Cluster k's cells are named
+``spare_k_`` and their function (``inv``, ``nand2``, ``nor2``, ``a21oi``,
+``mux2``, ``buf``, ``clock``, ``flop``, ``tie_low0`` to ``tie_low2``,
+``tie_high``). The gates carry ``dont_touch`` and every spare is fixed. Their
+use in a fix is given in the specification, section Spare cells.
+
+The clusters lie on a lattice of 155.0 um pitch over the standard-cell area,
+outside the corridor, the memories and the full rows of the snapshot gap. By
+unit, taken as the unit with the most registers within half a pitch of the
+cluster (run r34):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Unit
+     - Clusters
+   * - eigensolver
+     - 32
+   * - correlator
+     - 17
+   * - covariance
+     - 16
+   * - beamformer
+     - 13
+   * - result
+     - 4
+   * - sequencer
+     - 1
+   * - APB front end
+     - 1
+
+The capture, window, pass-through and register units get none, since their
+standard-cell area is small against the lattice's pitch or lies in full
+rows. The place stage's ``reports/eco_spares.tsv`` gives every cluster's
+place.
+
+Metal fill
+==========
+
+The GDS carries no metal fill. The chip's fill must cover the block, whose
+metal density over the die as built is below the kit's global minimum on
+every layer. ``scripts/metal_density.py`` measures it from the GDS, the
+memories included (run r34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28
+
+   * - Layer
+     - Density
+     - Kit's global rule
+   * - Metal1
+     - 29.3%
+     - 35% to 60%
+   * - Metal2
+     - 14.8%
+     - 35% to 60%
+   * - Metal3
+     - 22.1%
+     - 35% to 60%
+   * - Metal4
+     - 14.6%
+     - 35% to 60%
+   * - Metal5
+     - 15.7%
+     - 35% to 60%
+   * - TopMetal1
+     - 13.7%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.0%
+     - 25% to 70%
+
 Hand-off views
 ==============
 
-``make views``, a step of ``make signoff``, writes from the final database of
-that run into ``build/dfa/views``:
+``make views``, a step of ``make signoff``, writes from release 1.0's final
+database into ``build/dfa/views``, and ``make eco-views`` writes the same
+views of release 1.1 from its final database into ``build/dfa_eco/views``.
+Release 1.1's LEF view also carries the antenna values of section Antenna.
+The views are:
 
 - ``dfa.gds``: the GDS that the sign-off's DRC and LVS read.
 - ``dfa.lef``: the abstract, with the die size, every port on its edge and

@@ -1110,16 +1110,19 @@ the length.
 Release 1.1 engineering change
 ==============================
 
-Release 1.1 changes the routed layout of release 1.0 and nothing before it.
-Make rebuilds release 1.0's final database from the unchanged RTL and stage
+Release 1.1 changes the routed layout of release 1.0, and adds assertions to
+a copy of its RTL that synthesis reads as before (section RTL freeze). Make
+rebuilds release 1.0's final database from the unchanged RTL and stage
 scripts, and the scripts in ``eco/`` start from that database. They add
 antenna diodes and spare cells in the free sites of the rows, with every cell
 of release 1.0 locked in place, and route only the nets of the new cells and
 the nets that gain a diode. Pins, pin order, outline, clock tree, placement
 and logic stay as they are. The sign-off of release 1.1
 (``signoff/dfa_eco.toml``, with the same limits) holds its layout to release
-1.0's final database in its frozen check, and the new cells and the fill are
-its only exceptions. The settings are in ``eco/settings.mk``.
+1.0's final database in its frozen check, and the spare cells, whose flops are
+registers that release 1.0 lacks, are its only exception. Diodes and fill are
+physical cells, in which the check finds no change. The settings are in
+``eco/settings.mk``.
 
 .. list-table::
    :header-rows: 1

@@ -24,8 +24,10 @@ own = ["$layout/decks/antenna_strict.drc"]
 [frozen]
 start = "$start/9_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["spare_*", "eco_antenna_*", "FILLER_*"]
-reason = "the change adds antenna diodes (eco_antenna_*) and tied spare cells (spare_*) in free sites, and nothing else; fill cells (FILLER_*) are taken out and placed again around them"
+# The check takes diodes and fill as physical cells and finds no change in them (run r35); the spare
+# flops are new registers and new sinks of no clock
+except = ["spare_*"]
+reason = "the change adds tied spare cells (spare_*) in free sites, whose flops are registers that release 1.0 lacks"
 
 [[goal]]
 figure = "cells_moved"
