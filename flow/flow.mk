@@ -18,8 +18,10 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(DFA_BUILD)/5_place.odb --out build/signoff/dfa.early -j $(THREADS)
 
-# picture of the final layout by unit, routing left out, committed under runs/
-picture: final
-	ODB=$(DFA_BUILD)/9_final.odb BOXES=$(DFA_BUILD)/reports/9_final.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
-	$(PYTHON) scripts/layout_picture.py $(DFA_BUILD)/reports/9_final.boxes runs/final.png --width 1400
-	$(PYTHON) scripts/layout_picture.py $(DFA_BUILD)/reports/9_final.boxes runs/final_small.png --width 640
+# picture of the final layout by unit, routing left out, committed under runs/; PICTURE_BUILD=build/dfa_eco
+# draws release 1.1's
+PICTURE_BUILD ?= $(DFA_BUILD)
+picture: $(if $(filter $(DFA_BUILD),$(PICTURE_BUILD)),final,eco-final)
+	ODB=$(PICTURE_BUILD)/9_final.odb BOXES=$(PICTURE_BUILD)/reports/9_final.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_BUILD)/reports/9_final.boxes runs/final.png --width 1400
+	$(PYTHON) scripts/layout_picture.py $(PICTURE_BUILD)/reports/9_final.boxes runs/final_small.png --width 640

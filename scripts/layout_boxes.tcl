@@ -62,7 +62,7 @@ for {set pass 0} {$pass < 6 && [llength $open]} {incr pass} {
   set open $still
 }
 
-# instances by kind: memories, clock tree, pass-through stages, then units
+# instances by kind: memories, clock tree, release 1.1's spares and diodes, then units
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_fill* $master] || [string match sg13g2_decap* $master]} {
@@ -73,6 +73,10 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[regexp {^(clkbuf|clkload|clkinv|delaybuf|macro_clock|test_clock)} $name]} {
     set kind clock
+  } elseif {[string match spare_* $name]} {
+    set kind spare
+  } elseif {[string match eco_antenna_* $name]} {
+    set kind diode
   } elseif {[dict exists $unit $name]} {
     set kind [dict get $unit $name]
   } else {
