@@ -11,9 +11,14 @@ external delays that the block assumes at each interface are those of the
 Direction-finding acquisition engine specification, section I/O budgets, and
 the chip's neighbours must stay within them.
 
-Figures in these notes come from the sign-off of run r28 unless another run
-is named. Run r29, which built release 1.0, and the release run r30 on its
-layout gave the same figures to the digit. They rest on the kit's timing models of the standard cells and
+The block is delivered as release 1.1, which adds antenna diodes and spare
+cells to release 1.0's layout and changes nothing else in it (sections
+Antenna and Spare cells). Figures in these notes come from the sign-off of
+run r28 unless another run is named. Run r29, which built release 1.0, and
+the release run r30 on its layout gave the same figures to the digit.
+Release 1.1's sign-off (run r37) differs from them by 0.0012 ns of setup
+slack and 0.01 mW of power, and its own figures are named where they
+differ. They rest on the kit's timing models of the standard cells and
 SRAMs at the slow, typical and fast corners. The SRAMs' fast model is
 characterized at -55 C against the cells' -40 C, and the SRAMs' power comes
 from their typical model alone, so hold at fast and the memory power are

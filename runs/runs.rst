@@ -386,6 +386,83 @@ Instances count every placed instance, macros included.
      - 1,580,048
      - 98,400
      - the bench of b1a0b70, with one sweep measured at the ports (2c0e558), on r29's layout
+   * - r31
+     - the kit's antenna deck with driver diffusion counted only on the layers that join it, on r29's GDS (KLayout, 4 threads)
+     - report kept: 30 Ant.b items at 4 gates (``release_1_1.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30 strict antenna items, ratios 201.2 to 208.0 of 200
+     - r29's
+     - r29's
+     - 43 min 26 s
+   * - r32
+     - ``signoff run signoff/dfa_drc_extra.toml --only drc -j 6`` on r29's layout
+     - stopped after 2 h 40 min, when memory ran out beside the release 1.1 runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - main decks 0 markers; extra decks LU.a, LU.d, LU.d1 and the metal rules 0 markers; the NWell/Activ deck and the LU.c and pSD deck had not ended
+     - r29's
+     - r29's
+     - each extra deck flat on one thread
+   * - r33
+     - ``eco/place.tcl`` and ``eco/route.tcl`` at a first plan (every input diode kept) on r29's database
+     - stopped in the route stage's first antenna round
+     - not extracted
+     - not extracted
+     - not extracted
+     - not run
+     - 0 markers after detailed routing; ``check_antennas`` 9 input nets, each diode 42 to 160 um from its gate
+     - not recorded
+     - not recorded
+     - far diodes taken out from r34 on (``ECO_DIODE_REACH``)
+   * - r34
+     - ``eco/`` stages of 64c02a4 on r29's database, router at 6 threads
+     - final database, GDS and views of release 1.1
+     - +0.037 final
+     - 0.00
+     - +0.209 slow, +0.100 fast final
+     - not reported
+     - 0 markers; antenna round 0 nets; ``check_antennas`` 0
+     - 2,420,801 (``report_design_area``)
+     - 98,400 and 1,096 new cells
+     - 88 diodes, 84 spare clusters
+   * - r35
+     - ``signoff run signoff/dfa_eco.toml -j 6`` on r34, bench of release 1.0's RTL
+     - killed by the kernel when memory ran out, after 19 checks
+     - +0.037 (sign-off ``slack`` passed)
+     - 0
+     - sign-off ``slack`` passed
+     - r34's
+     - ``antenna`` passed; the own strict deck 0 items; ``frozen`` failed on two unused exceptions
+     - r34's
+     - r34's
+     - the own deck on r29's GDS, in a sign-off run of its own, gave the same 30 items as r31
+   * - r36
+     - ``signoff run signoff/dfa_drc_extra.toml --only drc -j 4`` on r34's layout (release 1.1's GDS)
+     - stopped with the session, its two longest decks not ended after 3 h
+     - not run
+     - not run
+     - not run
+     - not run
+     - main decks 0 markers; extra decks LU.a, LU.d, LU.d1 and the metal rules 0 markers; the NWell and Activ deck and the LU.c and pSD deck not ended
+     - r34's
+     - r34's
+     - each extra deck flat on one thread
+   * - r37
+     - ``make signoff THREADS=10 RECORD=1``'s steps in a clean checkout at aedc314 with r29's ``build/dfa``, run one by one after a memory shortage (``release_1_1.rst``)
+     - release 1.0's sign-off and checks; release 1.1's layout, GDS, views, sign-off and checks
+     - +0.036 release 1.0 (sign-off); +0.037 release 1.1 final and at sign-off (+0.037359)
+     - 0
+     - +0.100 fast, both releases (sign-off +0.10014 and +0.10017)
+     - 0 markers, as r34
+     - final DEF r34's byte for byte; ``routing``, ``lvs``, ``antenna`` and the own strict deck pass; the kit's main DRC rules pass; release 1.1 SIGNOFF PASS, 30 passed
+     - 2,420,801 (``report_design_area``)
+     - 98,400 and 1,096 new cells
+     - release 1.1
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after
@@ -496,7 +573,8 @@ memories clocked ahead of their registers, the test clock and the clock
 fanout), ``routed_repair.rst`` (the routed repair and the sign-off's corner
 parasitics) and ``covariance_routing.rst`` (the routing over the covariance
 stack), ``reset_recovery.rst`` (the staged core reset) and
-``angle_iteration.rst`` (setup in the eigensolver's angle unit).
+``angle_iteration.rst`` (setup in the eigensolver's angle unit), and
+``release_1_1.rst`` (runs r31 to r37, the change of release 1.1).
 ``r10p_worst_paths.txt`` is from r10p, ``r14_worst_paths.txt`` and
 ``r14_final.png`` (the final GDS, Metal2 to Metal5, with the router's markers
 in red) from r14, ``r17_worst_paths.txt`` and ``r17_final.png`` (the final
