@@ -257,9 +257,9 @@ beside run r29, and passed 9 of 9 steps, and one at 91ba46d (the records of
 release 1.0) took 19 minutes at 8 threads and passed 9 of 9. From release
 1.1 on, the latency step also applies release 1.1's assertions to a copy of
 the RTL, runs the top-level bench on 40 faulty copies and runs the
-eigensolver's unit benches, 8 minutes in all at 2 jobs. The dry run at
-54c9cd5 took 41 minutes at 4 threads on a machine loaded by release 1.1's
-layout and DRC runs, and passed 9 of 9. CI stops at
+eigensolver's unit benches, 8 minutes in all at 2 jobs. The dry runs at
+54c9cd5 and 93a143b took 41 and 26 minutes at 4 threads on a machine loaded
+by release 1.1's layout, sign-off and DRC runs, and passed 9 of 9. CI stops at
 placement, since the layout to GDS takes about three hours (r29 at 14 threads:
 synthesis to the routed database in 1 h 1 min, the four routed rounds 1 h 49 min,
 the final stage and GDS 3 minutes) and the views, the sign-off run and the
