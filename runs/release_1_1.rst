@@ -218,11 +218,11 @@ started at 01:18 on r34's GDS, which r37 streamed again from the same DEF
      - 0
    * - extra: NWell and Activ (181 rules)
      - 01:33
-     - not ended after 3 h
+     - not ended after 4 h
      - not known
    * - extra: LU.c, LU.c1, pSD.e, pSD.f, pSD.g
      - 01:33
-     - not ended after 3 h
+     - not ended after 4 h
      - not known
 
 Run r37, release 1.1 by make signoff's steps

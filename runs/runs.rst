@@ -443,7 +443,7 @@ Instances count every placed instance, macros included.
      - the own deck on r29's GDS, in a sign-off run of its own, gave the same 30 items as r31
    * - r36
      - ``signoff run signoff/dfa_drc_extra.toml --only drc -j 4`` on r34's layout (release 1.1's GDS)
-     - stopped with the session, its two longest decks not ended after 3 h
+     - stopped with the session, its two longest decks not ended after 4 h
      - not run
      - not run
      - not run

@@ -129,7 +129,7 @@ fourth found nothing to do (`runs/routed_repair.rst`, Run r28).
 | Setup and hold, every mode and corner (sign-off `slack`) | >= 0 | met: setup +0.037 ns at slow in func (`u_eigen.u_angle.y_shift_low_inverse[1]` to `u_eigen.u_angle.x[31]`; release 1.0 +0.036 ns), hold +0.100 ns at fast, +0.209 ns at slow; recovery and removal met | r37 |
 | Slew, capacitance, fanout (sign-off `electrical`) | within the limits | met: worst slew bank 1 `A_DIN[52]` 0.582 of 0.595 ns at slow, worst capacitance 292 of 300 fF, fanout 8 of 8, as in release 1.0 (r35 on the same layout) | r37 |
 | Antenna values in the LEF view | every signal pin | 880 of 883 pins (`pprot[2:0]` reach nothing); check-views recomputes them from the final database, 5,563 values, largest difference below 0.000001 um2; the Liberty views hold to their sessions as in release 1.0 (1,359 arcs a corner) | r37 |
-| The kit's extra DRC rules | no marker | on release 1.1's GDS the main decks and four of the six extra decks (LU.a, LU.d, LU.d1 and the metal rules) find no marker; the NWell and Activ deck (181 rules) and the LU.c and pSD deck had not ended after 3 h, and are not run; on release 1.0's GDS the same four extra decks and the main decks found none, and the two long decks had not ended after 2 h 40 min | r32, r36 |
+| The kit's extra DRC rules | no marker | on release 1.1's GDS the main decks and four of the six extra decks (LU.a, LU.d, LU.d1 and the metal rules) find no marker; the NWell and Activ deck (181 rules) and the LU.c and pSD deck had not ended after 4 h, and are not run; on release 1.0's GDS the same four extra decks and the main decks found none, and the two long decks had not ended after 2 h 40 min | r32, r36 |
 | Metal density, no fill in the GDS | reported | 29.3% Metal1, 14.8% Metal2, 22.1% Metal3, 14.6% Metal4, 15.7% Metal5, 13.7% TopMetal1, none on TopMetal2: below the kit's global minimum on every layer, for the chip's fill | r34 (r37 the same GDS) |
 | Latency assertions | every faulty copy of `make latency` fails the top-level bench | 8 of 8 stage copies and 32 of 32 lost-reset copies fail; the synthesis front end reads the patched copy as `rtl/` | r37 (`make latency`), CI dry run at 54c9cd5 |
 | Eigensolver unit benches (`tb_eigen`, `tb_angle`, `tb_rotate`) | pass, in CI | pass in `make latency` | r37, CI dry run at 54c9cd5 |
@@ -179,7 +179,7 @@ Open at release 1.1, each written down here and in the records:
   a release.
 - The kit's extra DRC decks for NWell and Activ (181 rules) and for LU.c,
   LU.c1 and pSD.e to pSD.g had not ended after 2 h 40 min on release 1.0's
-  GDS (run r32, stopped when memory ran out) and after 3 h on release
+  GDS (run r32, stopped when memory ran out) and after 4 h on release
   1.1's (run r36), so they stand as not run. The other four extra decks and the main rules found no
   marker on either. The GDS carries no fill, and its metal density is below
   the kit's global minimum on every layer (`doc/integration.rst`, Metal
