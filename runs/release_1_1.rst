@@ -306,3 +306,11 @@ to the clock tree and the logic, the spare flops. The own strict antenna deck
 found no item, the main decks none, and LVS passed 12 of 12. The bench, its
 coverage and the gate-level runs used release 1.1's patched RTL, on which
 the bench passed 16 of 16 runs.
+
+Run r38, release run of release 1.1
+-----------------------------------
+
+``signoff run signoff/dfa_eco.toml --release -j 14 --out
+build/signoff/dfa_eco_release`` in r37's checkout (aedc314 with the record
+that r37 wrote in ``runs/signoff.csv``), on r37's layout, started at 04:34
+beside a CI dry run and ended ``SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults`` in 67 minutes.

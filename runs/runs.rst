@@ -463,6 +463,17 @@ Instances count every placed instance, macros included.
      - 2,420,801 (``report_design_area``)
      - 98,400 and 1,096 new cells
      - release 1.1
+   * - r38
+     - ``signoff run signoff/dfa_eco.toml --release -j 14`` in r37's checkout on its layout, with its record
+     - SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults; the release run of release 1.1
+     - +0.037 (sign-off)
+     - 0
+     - +0.100 fast (sign-off)
+     - not run (r37's layout)
+     - ``routing``, ``lvs``, ``drc`` (the kit's main rules and the own strict deck) and ``antenna`` pass
+     - 1,598,660 (sign-off)
+     - r37's
+     - ``record`` 17 of 17 against r37's figures
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after

@@ -37,10 +37,11 @@ deck finds nothing in release 1.1's GDS against 30 items in release 1.0's,
 setup is +0.037 ns at slow and hold +0.100 ns at fast, and the project's own
 checks on release 1.1 (views with antenna values, macros, floorplan with the
 spares counted, clocks, scan with the spare flops apart, both four-state
-simulations, latency and metal density) passed. Release 1.1 is not yet a
-`--release` run, since the record that such a run compares with was first
-written by r37; that run and the kit's two longest extra DRC decks are open
-(see below).
+simulations, latency and metal density) passed. Run r38,
+`signoff run signoff/dfa_eco.toml --release` in r37's checkout on its
+layout, compared with the record that r37 wrote (committed in
+`runs/signoff.csv`), ended `SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults` in 67 minutes, the release run of
+release 1.1. The kit's two longest extra DRC decks are open (see below).
 
 **Release 1.0** is commit b1a0b70, signed off. Run r29,
 `make signoff THREADS=14 RELEASE=1` in a clean checkout at c74cbe1 with
@@ -173,10 +174,9 @@ register comparison needs.
 
 Open at release 1.1, each written down here and in the records:
 
-- Release 1.1 is signed off by run r37's sign-off (a recorded run, which
-  wrote its record in `runs/signoff.csv`), not yet by a `--release` run,
-  which needs that record committed first. Its commit is not yet tagged as
-  a release.
+- Release 1.1's release run r38 ran in r37's checkout at aedc314 with
+  r37's record, which later commits add to `runs/signoff.csv` unchanged,
+  and on r37's layout; later commits change records and documents only.
 - The kit's extra DRC decks for NWell and Activ (181 rules) and for LU.c,
   LU.c1 and pSD.e to pSD.g had not ended after 2 h 40 min on release 1.0's
   GDS (run r32, stopped when memory ran out) and after 4 h on release
