@@ -28,10 +28,10 @@ are estimates until the chip grid is known.
 Clocks
 ======
 
-``clk`` (115 MHz, 8.695 ns) and ``pclk`` (50 MHz) are separate ports on the
-south edge and may come from unrelated sources. The block synchronizes every
-crossing between them, so the chip needs no phase relation and must not
-declare one. ``clk`` also clocks the snapshot, result and pass-through
+``clk`` (115 MHz, 8.695 ns) and ``pclk`` (50 MHz or slower) are separate
+ports on the south edge and may come from unrelated sources. The block
+synchronizes every crossing between them, so the chip needs no phase relation
+and must not declare one. ``clk`` also clocks the snapshot, result and pass-through
 interfaces, so the down-converter, the result receiver and both ends of the
 broadcast bus must be on the same clock as ``clk``.
 
@@ -140,16 +140,18 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB front end. Both are active
 low and may be asserted asynchronously, alone or together, and released in any
-order. Each must be held low for at least 100 ns (5 ``pclk`` periods) with
-both clocks running. The block releases each through its own synchronizer,
-and the core reset also through one release stage per unit, so the core leaves
-reset on the third or fourth ``clk`` edge after ``rst_n`` rises.
+order. Each must be held low for at least 5 ``pclk`` periods and at least
+100 ns with both clocks running. The block releases each through its own
+synchronizer, and the core reset also through one release stage per unit, so
+the core leaves reset on the third or fourth ``clk`` edge after ``rst_n``
+rises.
 The pass-through registers have no reset, so the chip's reset does not clear
 ``bcast_out``.
 
 A reset of one domain alone is allowed. With ``rst_n`` low alone, snapshots
 are ignored, an acquisition in progress is abandoned, the result FIFO is
-emptied (a cut packet never gets its ``res_last``), ``irq`` falls, and every
+emptied (a cut packet never gets its ``res_last``, so a receiver that counts
+beats restarts its count with ``rst_n``), ``irq`` falls, and every
 APB transfer ends with ``pslverr`` 1 and ``prdata`` 0 until the core is out
 of reset. With ``presetn`` low alone, the engine goes on and results keep
 leaving, while ``pready``, ``pslverr``, ``prdata`` and ``irq`` are 0 and no
@@ -233,14 +235,15 @@ that the kit's TM2.bR rule asks between wide parallel straps, is a matter of
 the chip grid alone.
 
 The specification's limit of 3% static IR drop per rail is judged against an
-assumed chip grid, which is the kit's reference grid. TopMetal2 straps 2.2 um wide run
-east to west over the whole block, with VDD and VSS alternating and each net
-repeating every 75.6 um from 13.6 um above the south core edge. A voltage
-source is placed at every crossing of such a strap with a block TopMetal1 strap
-of the same net. On that grid the block's static drop is 0.99 mV (0.083%) on
-VSS and 0.074% on VDD at the workload's typical power. The block so takes
-less than a tenth of a percent of the chip's IR budget, against the 3% that
-the specification allows it. The chip grid's own drop comes on top and
+assumed chip grid. Its TopMetal2 straps run east to west over the whole block,
+with VDD and VSS alternating and each net repeating every 151.2 um, the first
+VDD strap 37.8 um and the first VSS strap 113.4 um above the south core edge.
+A voltage source is placed on the block's TopMetal1 strap at every crossing
+with a chip strap of the same net, so the width and resistance of the chip
+straps do not enter the result. On that grid the block's static drop is
+0.99 mV (0.083%) on VSS and 0.074% on VDD at the workload's typical power
+(run r29). The block so takes less than a tenth of a percent of the chip's IR
+budget, against the 3% that the specification allows it. The chip grid's own drop comes on top and
 belongs to the chip's budget. A chip grid that is coarser than this one must
 be checked again against the block's straps.
 

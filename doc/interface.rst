@@ -97,7 +97,7 @@ alone does at every port group.
      - 1
      -
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``.
+     - APB clock, 50 MHz or slower, asynchronous to ``clk``.
    * - ``presetn``
      - in
      - 1
@@ -203,8 +203,9 @@ was accepted in the previous cycle. Accepted snapshot ``k`` (0 to 255) is
 written at window address ``2k`` with channels 0 to 7 in the first cycle after
 the input register and at ``2k+1`` with channels 8 to 15 in the second, so a
 snapshot presented in cycle ``t`` is in the window by the clock edge that ends
-cycle ``t+2``. Every snapshot that is not accepted is counted in
-``DROP_COUNT``. While the core is in reset, snapshots are neither accepted nor
+cycle ``t+2``. A snapshot presented in cycle ``t`` is accepted or counted at
+the clock edge that ends cycle ``t+1``. Every snapshot that is not accepted is
+counted in ``DROP_COUNT``. While the core is in reset, snapshots are neither accepted nor
 counted.
 
 Pass-through bus
@@ -222,7 +223,9 @@ A beat is transferred at a rising ``clk`` edge at which ``res_valid`` and
 and ``res_data`` hold until the beat is transferred. Only a core reset removes
 a beat. ``res_valid`` does not depend on ``res_ready`` within a cycle.
 ``res_ready`` may be low for any length of time, and the engine then stalls in
-phase 5 or 7 as the output FIFO of four beats fills.
+phase 5 or 7 as the output FIFO of four beats and the output register behind it
+fill. A beat that enters an empty FIFO is shown on ``res_valid`` one clock edge
+later.
 
 Each acquisition sends a weight packet of 8 beats in phase 5 and a result
 packet of 3 beats in phase 7, eleven beats in all. ``res_last`` is 1 on the
@@ -386,7 +389,7 @@ Registers
 The registers live in the ``clk`` domain and are reset by ``rst_n``. A read
 returns the value in the ``clk`` cycle in which the core performs the access,
 so a 32-bit read of a running counter is one consistent value. Writes honour
-``pstrb`` per byte for read-write and write-one-to-clear registers. Reads
+``pstrb`` per byte for write-only, read-write and write-one-to-clear fields. Reads
 ignore ``pstrb``. Writes to read-only registers are ignored and complete
 without error, except that any write to ``DROP_COUNT`` clears it whatever its
 data and strobes. Unlisted bits read 0 and ignore writes. Addresses from 0x030
@@ -432,7 +435,8 @@ to 0xFFC are unmapped.
      - ``FILLING``
      - RO
      - 0
-     - The window accepts snapshots.
+     - The window accepts snapshots. 1 only in phase 1, from the cycle after
+       the arm until the 256th snapshot is accepted.
    * - 0x004
      - STATUS
      - 4:2
@@ -545,8 +549,8 @@ to 0xFFC are unmapped.
 The reset value of CONFIG is 0x00000005, and INFO reads 0xDFA01004 at
 ``LAGS`` 4 and 0xDFA00808 at ``LAGS`` 8.
 
-``SWEEP_CYCLES`` is updated at each sweep boundary after the first, and
-``PASS_CYCLES`` at each pass start after the first. Between updates they hold
+``SWEEP_CYCLES`` is updated at the end of every sweep, and ``PASS_CYCLES`` at
+each pass start but the first of each acquisition. Between updates they hold
 the last interval.
 
 Collisions
@@ -574,9 +578,9 @@ Collisions
        after an update in that cycle's edge but never a mixture.
        ``SWEEP_CYCLES`` and ``PASS_CYCLES`` never show a partial count.
    * - ``START`` while ``BUSY``
-     - Ignored without error. ``BUSY`` is judged in the cycle of the access,
-       so a ``START`` in the last cycle of phase 7 is ignored. A
-       ``CONTINUOUS`` bit in the same write is applied.
+     - Ignored without error. ``START`` acts one ``clk`` cycle after the
+       core's access, so a ``START`` in the last cycle of phase 7 arms the
+       window. A ``CONTINUOUS`` bit in the same write is applied with it.
    * - snapshot while the window is held or the engine is idle
      - Dropped and counted in ``DROP_COUNT``. The window is unchanged.
    * - snapshots on consecutive cycles
@@ -588,9 +592,10 @@ Collisions
        dropped and counted, never both, and every snapshot is either
        accepted or counted.
    * - result backpressure at the end of an acquisition
-     - Phase 7 waits until three FIFO entries are free. ``DONE``, the
-       ``ACQ_COUNT`` increment and the re-arm follow the third beat into the
-       FIFO. No beat is lost or repeated, and snapshots meanwhile are dropped
+     - Phase 7 waits until three FIFO entries are free. ``ACQ_COUNT`` is
+       incremented, phase 7 ends and the window re-arms at the clock edge
+       after the third beat enters the FIFO, and ``DONE`` is set one edge
+       later. No beat is lost or repeated, and snapshots meanwhile are dropped
        and counted.
    * - ``DROP_COUNT`` cleared in the same cycle as a drop
      - The drop is counted, and the register reads 1.

@@ -16,7 +16,7 @@ bus crosses the block from west to east on two register stages that carry no
 other logic.
 
 The block is one flat level, ``dfa``, in IHP SG13G2. The core clock runs at
-115 MHz and the APB clock at 50 MHz, asynchronous to it. The design holds ten
+115 MHz and the APB clock at 50 MHz or slower, asynchronous to it. The design holds ten
 SRAM macros. Its window is built from four single-port 512x32 banks, because
 the single-port 512x64 macro of the former window is withdrawn from the memory
 release. The Window banking document maps the new banks.
@@ -598,7 +598,7 @@ Clocks, resets and modes
      - port, south edge
      - everything but the APB front end
    * - ``pclk``
-     - 20 ns
+     - 20 ns or longer
      - port, asynchronous to ``clk``
      - APB capture, response and ``irq``
    * - scan clock
@@ -679,9 +679,9 @@ lane, the eigensolver's matrix read registers and lane operands, and the
 window read register. These registers are unknown after reset until they are
 first loaded. The pass-through registers have no reset.
 
-Each reset must be held low for at least 5 ``pclk`` periods (100 ns) with both
-clocks running, alone or together. The length follows from the handshakes that
-the reset must clear:
+Each reset must be held low for at least 5 ``pclk`` periods and at least 100 ns
+with both clocks running, alone or together. The length follows from the
+handshakes that the reset must clear:
 
 * ``rst_n``. The flag is set at once and reaches the logic through its two
   reading flops within two ``pclk`` edges. A transfer in progress then ends
@@ -975,12 +975,32 @@ A pass's figure is the interval between pass starts. The 4,096 cycles from
 the first read to the last correlator update plus the pipeline latency would
 exceed the limit, so the pipeline drains during the next pass.
 
-The length of an acquisition at the highest snapshot rate is the fill of 512
-cycles, the 8,704 covariance cycles, ``S x 15,000`` cycles of sweeps and
-``64/LAGS x 4,096`` cycles of passes, plus the load, the covariance drain,
-the weight phase, the drain of the last pass and the result beats. Those
-additions are the RTL's figures, to be confirmed, and are small against the
-sweeps. Without them the lengths are:
+The length of an acquisition at the highest snapshot rate, one snapshot every
+second cycle, is the fill of 512 cycles, the 8,704 covariance cycles,
+``S x 15,000`` cycles of sweeps and ``64/LAGS x 4,096`` cycles of passes, and
+710 cycles more with ``res_ready`` high. The 710 cycles are made up as follows.
+
+* 688 cycles beyond ``8,704 + S x 15,000`` from the clock edge that registers
+  the last accepted snapshot at the input to the edge that transfers the first
+  weight beat. The covariance phase starts 3 cycles after that registering
+  edge and lasts 8,715 cycles (its reads and an 11-cycle drain). Phase 3
+  lasts 518 cycles, the 390 cycles of the load and 128 more that end with
+  the angle of the first pair. The first weight beat is transferred 156
+  cycles after the weight phase starts.
+* 14 cycles beyond ``64/LAGS x 4,096`` from the last weight beat to the first
+  result beat, in which the last pass drains. The passes phase lasts
+  ``64/LAGS x 4,096 + 9`` cycles.
+* 8 cycles in the packets and the fill. The weight beats span 7 cycles, the
+  result beats 2, and the first snapshot of the next fill is accepted 2
+  cycles after the last result beat. The 256 snapshots of a fill take 509
+  cycles from the first acceptance to the registering of the last, 3 fewer
+  than the fill's 512.
+
+These figures are those of the RTL at every ``LAGS`` with 1, 2 and 16 sweeps
+(run r41). The top-level testbench shows the same 688 cycles in 20 of its 24
+acquisitions, and a few more in the others, where ``res_ready`` was held low
+(run r40).
+The table gives the lengths without the 710 cycles:
 
 .. list-table::
    :header-rows: 1

@@ -474,6 +474,28 @@ Instances count every placed instance, macros included.
      - 1,598,660 (sign-off)
      - r37's
      - ``record`` 17 of 17 against r37's figures
+   * - r40
+     - ``signoff run signoff/dfa.toml --only lock,design,bench -j 1`` at d381db0
+     - testbench on the RTL, 16 of 16 bench items passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the testbench prints, for 24 acquisitions at 1, 2, 6 and 16 sweeps, 688 cycles beyond ``8,704 + S x 15,000`` from the last snapshot to the first weight beat in 20 (690 and 691 in the others, where ``res_ready`` was low), and 19 to 23 cycles beyond ``64/LAGS x 4,096`` from the first weight beat to the first result beat (21 in 13, one held by ``res_ready`` for 1,135), figures used in the specification's Cycle figures
+   * - r41
+     - a Verilator simulation of the RTL at d381db0 under a probe of the phase and beat edges, not kept in the repository
+     - continuous acquisitions with one snapshot every second cycle and ``res_ready`` high, at ``LAGS`` 4, 8 and 16 with 1, 2 and 16 sweeps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every case: period 710 cycles above the specification's table, 688 cycles from the last snapshot to the first weight beat and 14 from the last weight beat to the first result beat beyond the fixed parts, phases of 8,715 (covariance), 518 (load) and ``64/LAGS x 4,096 + 9`` (passes) cycles
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after
