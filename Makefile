@@ -95,13 +95,18 @@ include eco/settings.mk
 ECO_CONFIG := signoff/dfa_eco.toml
 ECO_BUILD = build/dfa_eco
 ECO_VIEWS = $(ECO_BUILD)/views
-ECO_STEPS = eco-views eco-signoff-run eco-check-views eco-final-macros eco-final-floorplan eco-check-clocks eco-final-scan eco-xsim \
-  eco-density
+ECO_STEPS = eco-views eco-signoff-run eco-scan-enable eco-check-views eco-final-macros eco-final-floorplan eco-check-clocks \
+  eco-final-scan eco-xsim eco-density
 
-.PHONY: eco-signoff-run eco-check-views eco-final-macros eco-final-floorplan eco-final-scan eco-xsim eco-density
+.PHONY: eco-signoff-run eco-scan-enable eco-check-views eco-final-macros eco-final-floorplan eco-final-scan eco-xsim eco-density
 
 eco-signoff-run: eco-gds eco-deck eco-rtl
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out build/signoff/dfa_eco
+
+# the switch of scan_en in the sign-off's capture timing, at every SCE pin of the final netlist
+eco-scan-enable:
+	$(PYTHON) scripts/scan_enable_timing.py build/signoff/dfa_eco/timing/capture --netlist $(ECO_BUILD)/9_final.v \
+	  --spare-prefix spare_ --selftest
 
 eco-check-views:
 	$(MAKE) --no-print-directory check-views DFA_BUILD=$(ECO_BUILD) SIGNOFF_TIMING=build/signoff/dfa_eco/timing/func \

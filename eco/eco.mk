@@ -48,11 +48,17 @@ $(ECO_BUILD)/decks/antenna_strict.drc: $(KIT_DECKS)/antenna.drc $(call content,e
 	test $$(diff $< $@.tmp | grep -c '^>') -eq 6 || { echo "deck copy: the kit's antenna deck has changed"; exit 1; }
 	mv $@.tmp $@
 
-# hand-off views of release 1.1, one session a corner as for release 1.0
+# hand-off views of release 1.1, one session a corner as for release 1.0; each mode's SDC view is
+# read from the files that release 1.1's sign-off configuration lists for the mode
+ECO_SIGNOFF_CONFIG = signoff/dfa_eco.toml
+eco_mode_sdc = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))' $(ECO_SIGNOFF_CONFIG) $(1))
+
 .PHONY: eco-views eco-check-clocks
 eco-views: $(ECO_BUILD)/9_final.gds
 	$(foreach corner,$(VIEW_CORNERS),export VIEW_CORNER=$(corner) && $(ECO_STAGE) flow/tcl/views.tcl 2>&1 | tee $(ECO_LOGS)/10_views_$(corner).log &&) true
-	$(foreach mode,$(VIEW_MODES),export VIEW_MODE=$(mode) && $(ECO_STAGE) flow/tcl/view_sdc.tcl 2>&1 | tee $(ECO_LOGS)/10_views_$(mode).log &&) true
+	$(foreach mode,$(VIEW_MODES),export VIEW_MODE=$(mode) VIEW_SDC="$(call eco_mode_sdc,$(mode))" && test -n "$$VIEW_SDC" && \
+	  $(ECO_STAGE) eco/view_sdc.tcl 2>&1 | tee $(ECO_LOGS)/10_views_$(mode).log &&) true
 	cp $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/views/dfa.gds
 	# write_abstract_lef writes no antenna values, so the chip's router gets them from the final DEF
 	python3 scripts/lef_antenna.py --abstract $(ECO_BUILD)/views/dfa.lef --def $(ECO_BUILD)/9_final.def \

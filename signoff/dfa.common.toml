@@ -1,15 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/dfa_func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["flow/sdc/dfa_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/dfa_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

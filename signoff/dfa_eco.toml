@@ -36,3 +36,17 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/dfa_func.sdc"]
+
+# capture with scan_en free, so that its switch between the last shift edge and the capture edge is
+# timed on the scan clock
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/dfa_capture.sdc", "eco/capture_scan_enable.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/dfa_shift.sdc"]
