@@ -18,7 +18,8 @@ run r28 unless another run is named. Run r29, which built release 1.0, and
 the release run r30 on its layout gave the same figures to the digit.
 Release 1.1's sign-off (run r37) differs from them by 0.0012 ns of setup
 slack and 0.01 mW of power, and its own figures are named where they
-differ. They rest on the kit's timing models of the standard cells and
+differ. Its capture mode also times ``scan_en``, whose worst hold slack of
+0.086 ns at fast (run r43) is below the other paths' 0.100 ns. They rest on the kit's timing models of the standard cells and
 SRAMs at the slow, typical and fast corners. The SRAMs' fast model is
 characterized at -55 C against the cells' -40 C, and the SRAMs' power comes
 from their typical model alone, so hold at fast and the memory power are
@@ -176,7 +177,9 @@ Test mode and scan
        both reset synchronizers and opens the chain ends. Must be 0 in
        functional use.
    * - ``scan_en``
-     - 1 in shift, 0 in capture. Also opens every clock gate while 1.
+     - 1 in shift, 0 in capture. Also opens every clock gate while 1. May
+       switch up to 10 ns after a scan clock edge. Release 1.1's capture
+       constraints time that switch at every scan flop and clock gate.
    * - ``scan_in[7:0]``
      - Chain inputs. They reach no flop while ``test_mode`` is 0.
    * - ``scan_out[7:0]``
@@ -434,9 +437,10 @@ The views are:
 - ``dfa_func.sdc``, ``dfa_capture.sdc``, ``dfa_shift.sdc``: each mode's
   constraints written out as plain SDC on the final database with its
   typical parasitics. The port delays refer to a register at the clock's
-  mean arrival at the typical corner. ``dfa.sdc`` is the func constraints
-  without their driving cell and derate, from which the Liberty views were
-  written.
+  mean arrival at the typical corner. Release 1.1's ``dfa_capture.sdc``
+  leaves ``scan_en`` free, so the chip's test timing sees its paths.
+  ``dfa.sdc`` is the func constraints without their driving cell and derate,
+  from which the Liberty views were written.
 
 ``make check-views`` (``scripts/check_views.py``), a step of ``make signoff``
 after the sign-off command, holds the LEF to the final DEF (size, pin names,

@@ -642,6 +642,10 @@ Modes
      - 1
      - scan clock 40 ns on ``clk``
 
+Release 1.1's capture constraints leave ``scan_en`` free, so that its switch
+between the last shift edge and the capture edge is timed (section Scan
+enable in capture).
+
 Resets
 ------
 
@@ -1351,6 +1355,31 @@ The floorplan check and the scan check know the prefix ``spare_``. They
 count the spares by master in the final database, and fail on a spare that
 is connected to anything but its own tie nets, moved from its legalized
 place, or missing, and on a spare flop in a scan chain.
+
+Scan enable in capture
+----------------------
+
+The tester drops ``scan_en`` at most 10 ns after the last shift edge, within
+the test budget of section I/O budgets, and raises it again after the
+capture edge. Every ``SCE`` pin, on the 10,319 scan flops and the seven clock
+gates, must settle before the capture edge less its setup time, and must not
+change before its hold time after the shift edge. Release 1.0's capture
+constraints hold ``scan_en`` at 0, so these paths are timed in no mode.
+Release 1.1's capture mode reads ``eco/capture_scan_enable.sdc`` after
+``dfa_capture.sdc``, which frees ``scan_en``, and its sign-off then times
+every path from the port to an ``SCE`` pin for setup and hold at each corner.
+The capture view of the hand-off SDC is written from the same two files.
+
+The paths meet on the buffered net of release 1.0, so the layout is
+unchanged. In run r43 the worst setup slack is 23.47 ns at slow, at the test
+enable of the eigensolver's clock gate, and the worst hold slack 0.086 ns at
+fast, at a covariance flop (``u_covariance.bank_register[92]``) whose clock
+branch arrives about 0.75 ns after the register of mean arrival to which the
+port delays refer. ``make eco-scan-enable``
+(``scripts/scan_enable_timing.py``) reads the sign-off's capture timing
+tables and fails unless every ``SCE`` pin of the final netlist, the spare
+flops aside, is an endpoint whose worst setup and hold paths start at
+``scan_en`` at each corner.
 
 Test plan
 =========

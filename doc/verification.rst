@@ -1100,6 +1100,13 @@ Each check was run once on a bad input and failed as intended.
      - ``COMPARE-RTL FAIL: the synthesis front end reads another design,
        line 12521: 'reg [127:0] read_data;' against 'wire [127:0]
        read_data;'``
+   * - ``eco-scan-enable``
+     - the capture timing tables of run r42, whose constraints hold
+       ``scan_en`` at 0
+     - ``SCAN-ENABLE FAIL: slow max: 10326 of 10326 SCE pins have no worst
+       path from scan_en``. Its self-test, on copies of run r43's tables
+       with one ``SCE`` endpoint's rows removed and with another startpoint
+       in place of ``scan_en``, fails both copies in every run.
    * - ``reset_core`` run, load resets on fixed cycles
      - a copy of the bench with ``LOAD_RESET_CYCLE`` 600 cycles after the
        covariance phase instead of 176, past the load

@@ -314,3 +314,89 @@ Run r38, release run of release 1.1
 build/signoff/dfa_eco_release`` in r37's checkout (aedc314 with the record
 that r37 wrote in ``runs/signoff.csv``), on r37's layout, started at 04:34
 beside a CI dry run and ended ``SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults`` in 67 minutes.
+
+Run r39, both releases rebuilt
+------------------------------
+
+``make eco-gds views THREADS=14`` in the working checkout at d381db0, with
+``build/`` empty on a new machine, rebuilt release 1.0's layout, GDS and views
+and release 1.1's change and GDS from the committed files in 3 h 18 min
+(release 1.0's final database after 2 h 53 min). The routed rounds read
+-1.489, -0.213 and -0.012 ns at slow as routed and extracted, as in r28 and
+r29, and run r42 found r37's slack figures on the result to the digit.
+
+Run r42 and run r43, scan enable in capture
+-------------------------------------------
+
+Release 1.0's capture and shift constraints hold ``scan_en`` constant, so the
+switch of ``scan_en`` between the last shift edge and the capture edge was
+timed in no mode. Run r42, ``signoff run signoff/dfa_eco.toml --only timing
+-j 4`` at d381db0 on r39's release 1.1 layout, shows it: every timing check
+passes with r37's figures, and the capture tables hold 52,628 slack rows at
+each corner, none of them from ``scan_en``. No mode's table at any corner has
+one. ``scripts/scan_enable_timing.py`` fails on these tables:
+
+.. code-block:: text
+
+   SCAN-ENABLE FAIL: slow max: 10326 of 10326 SCE pins have no worst path from scan_en, first u_apb.irq$_DFF_PN0_/SCE
+
+Release 1.1's capture mode now reads ``eco/capture_scan_enable.sdc`` after
+``dfa_capture.sdc`` and frees ``scan_en``, with the 10 ns and 0 ns external
+delays that every capture input has. A probe on r39's clock tree database
+with placement parasitics, before the layout was finished, read +27.07 ns of
+setup and +0.40 ns of hold at fast, so no layout change was prepared. Run r43,
+``make eco-signoff-run RECORD=1 THREADS=8`` at 5de4bfa on the same layout,
+times every ``SCE`` pin from ``scan_en`` at each corner (``make
+eco-scan-enable``):
+
+.. code-block:: text
+
+   slow setup: 10326 paths from scan_en, worst slack 23.4725 ns at u_eigen_clock_gate.u_cell/SCE
+   slow hold: 10326 paths from scan_en, worst slack 1.1445 ns at u_covariance.parked_i[0][20]$_DFF_P_/SCE
+   typ setup: 10326 paths from scan_en, worst slack 25.9773 ns at u_eigen_clock_gate.u_cell/SCE
+   typ hold: 10326 paths from scan_en, worst slack 0.4329 ns at u_covariance.parked_i[0][20]$_DFF_P_/SCE
+   fast setup: 10326 paths from scan_en, worst slack 27.3915 ns at u_eigen_clock_gate.u_cell/SCE
+   fast hold: 10326 paths from scan_en, worst slack 0.0864 ns at u_covariance.bank_register[92]$_DFF_PN0_/SCE
+   SCAN-ENABLE PASS: 10326 SCE pins timed from scan_en at slow, typ, fast
+
+The 10,326 pins are the 10,319 scan flops and the seven clock gates. The
+worst hold path runs from the port through six buffers (0.78 ns) to a
+covariance flop whose clock, behind the covariance clock gate, arrives 1.707
+ns into the cycle against 0.953 ns at the register of mean arrival that the
+port delays refer to. It is now the block's worst hold slack in capture at
+fast, below the 0.100 ns of the other paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r42 (before)
+     - r43 (after)
+   * - paths from ``scan_en``, capture, each corner
+     - 0
+     - 10,326 setup and 10,326 hold
+   * - capture setup slack, slow
+     - +20.028 ns
+     - +20.028 ns (not on ``scan_en``)
+   * - capture hold slack, fast
+     - +0.100174 ns
+     - +0.0864 ns
+   * - func setup slack, slow
+     - +0.037359 ns
+     - +0.037359 ns
+   * - timed endpoints (the sign-off's figure)
+     - 78,928
+     - 89,254
+   * - verdict
+     - SIGNOFF PARTIAL, 8 timing checks passed
+     - SIGNOFF PASS dfa_eco: 30 passed
+
+r43 took about an hour at 8 threads (drc 57 minutes), with r42 and release 1.1's views beside it
+for the first minutes. ``record`` was not applicable, since the run wrote the
+record: ``hold_slack_ns`` went from 0.100174 to 0.086438 and
+``timed_endpoints`` from 78,928 to 89,254 in ``runs/signoff.csv``, and every
+other figure of release 1.1 stayed. The project's own checks of release 1.1
+(``eco-check-views``, ``eco-final-macros``, ``eco-final-floorplan``,
+``eco-check-clocks``, ``eco-density``, ``eco-final-scan``, ``eco-xsim`` and
+``eco-scan-enable``) passed on r39's layout with the views of 5de4bfa. No
+release run (``--release``) of this configuration has been made.

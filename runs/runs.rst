@@ -474,6 +474,17 @@ Instances count every placed instance, macros included.
      - 1,598,660 (sign-off)
      - r37's
      - ``record`` 17 of 17 against r37's figures
+   * - r39
+     - ``make eco-gds views THREADS=14`` at d381db0 with ``build/`` empty, on a new machine (``release_1_1.rst``)
+     - release 1.0's final database, GDS and views, release 1.1's final database and GDS, in 3 h 18 min
+     - -1.489 routed, -0.213 and -0.012 after the first two rounds (as r29); +0.037 release 1.1 at sign-off (r42)
+     - r29's
+     - +0.100 fast, release 1.1 at sign-off (r42)
+     - 0
+     - not run here; r42 and r43 judge release 1.1
+     - r37's
+     - r37's
+     - both releases rebuilt from the committed files
    * - r40
      - ``signoff run signoff/dfa.toml --only lock,design,bench -j 1`` at d381db0
      - testbench on the RTL, 16 of 16 bench items passed
@@ -496,6 +507,28 @@ Instances count every placed instance, macros included.
      - not run
      - not run
      - every case: period 710 cycles above the specification's table, 688 cycles from the last snapshot to the first weight beat and 14 from the last weight beat to the first result beat beyond the fixed parts, phases of 8,715 (covariance), 518 (load) and ``64/LAGS x 4,096 + 9`` (passes) cycles
+   * - r42
+     - ``signoff run signoff/dfa_eco.toml --only timing -j 4`` at d381db0 on r39's release 1.1 layout
+     - SIGNOFF PARTIAL, the 8 timing checks pass
+     - +0.037 (+0.037359, r37's)
+     - 0
+     - +0.100 fast (+0.100174, r37's)
+     - not run
+     - not run
+     - r37's
+     - r37's
+     - no slack row from ``scan_en`` in any mode at any corner; ``scripts/scan_enable_timing.py`` fails on the capture tables
+   * - r43
+     - ``make eco-signoff-run RECORD=1 THREADS=8`` at 5de4bfa on r39's release 1.1 layout, with the own checks of release 1.1
+     - SIGNOFF PASS dfa_eco: 30 passed; not applicable: rebuilt, levels, faults, record (about an hour)
+     - +0.037 (sign-off)
+     - 0
+     - +0.086 fast in capture (``scan_en``), +0.100 in func and shift
+     - not run (r39's layout)
+     - ``routing``, ``lvs``, ``antenna`` and ``drc`` (the kit's main rules and the own strict deck) pass
+     - r37's
+     - r37's
+     - 10,326 ``SCE`` pins timed from ``scan_en`` at every corner, setup +23.47 ns, hold +0.086 ns; ``make eco-scan-enable``, ``eco-check-views`` and the other own checks of release 1.1 pass
 Setup at slow in func by stage, worst slack in ns, for the runs that reached
 the clock tree from r16 on. Placed is the placement stage's last repair with
 ideal clocks. Tree and global route give the stage's figure before and after

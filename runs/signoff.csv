@@ -21,11 +21,11 @@ dfa_eco,core_area_um2,3.76471e+06
 dfa_eco,die_area_um2,3.83283e+06
 dfa_eco,excepted_endpoints,464
 dfa_eco,exceptions,12
-dfa_eco,hold_slack_ns,0.100174
+dfa_eco,hold_slack_ns,0.086438
 dfa_eco,max_delays_ns,8
 dfa_eco,period_ns,8.695
 dfa_eco,power_mw,73.1269
 dfa_eco,setup_slack_ns,0.037359
 dfa_eco,synth_cells,152402
-dfa_eco,timed_endpoints,78928
+dfa_eco,timed_endpoints,89254
 dfa_eco,wire_length_um,6.35748e+06

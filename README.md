@@ -43,6 +43,20 @@ layout, compared with the record that r37 wrote (committed in
 `runs/signoff.csv`), ended `SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults` in 67 minutes, the release run of
 release 1.1. The kit's two longest extra DRC decks are open (see below).
 
+Release 1.1's sign-off times the switch of `scan_en` in capture: its
+capture mode reads `eco/capture_scan_enable.sdc` after release 1.0's
+capture constraints and leaves `scan_en` free, and its capture SDC view
+carries the same constraints (the specification, section Scan enable in
+capture). Release 1.0's stage scripts and layout stay as they were. Run r39
+rebuilt both releases from the committed files on a new machine. On that
+layout, run r42 at d381db0 found no path from `scan_en` in any mode at any
+corner, and run r43, `make eco-signoff-run RECORD=1` at 5de4bfa, ended
+`SIGNOFF PASS dfa_eco: 30 passed; not applicable: rebuilt, levels, faults, record`, with all 10,326 `SCE` pins (10,319 scan flops and seven clock
+gates) timed from `scan_en` at slow, typical and fast: setup +23.47 ns at
+slow, hold +0.086 ns at fast, which is now the block's worst hold slack. The
+project's own checks on release 1.1 passed on r39's layout with the views
+of 5de4bfa (`runs/release_1_1.rst`, Run r42 and run r43).
+
 **Release 1.0** is commit b1a0b70, signed off. Run r29,
 `make signoff THREADS=14 RELEASE=1` in a clean checkout at c74cbe1 with
 `build/` empty and the pending list empty, taking in no commit, built the
@@ -127,7 +141,8 @@ fourth found nothing to do (`runs/routed_repair.rst`, Run r28).
 | Strict antenna deck (own deck of release 1.1's sign-off) | no item | none on release 1.1's GDS (r35, r37); 30 Ant.b items at 4 gates on release 1.0's (r31), and the same 30 from the sign-off's own deck in a `--only drc` run on release 1.0's GDS, stopped for memory before its main decks ended | r31, r35, r37 |
 | Diodes on the gates that the strict deck lists and on the block's inputs | a diode beside each | 6 on the listed gates and matrix A pins; 82 more input gates get one and 19 had one; 414 input gates in full rows have no free site within 20 um and none | r34, r37 |
 | Spare cells | about 1% of the standard-cell area, every unit, none over a memory or in the corridor, tied, `dont_touch` | 84 clusters of 8 gates and 4 ties, 15,700 um2 (0.99%), on a 155.0 um lattice; counted by master, unconnected and in place (floorplan check), spare flops in no chain (scan check) | r37 |
-| Setup and hold, every mode and corner (sign-off `slack`) | >= 0 | met: setup +0.037 ns at slow in func (`u_eigen.u_angle.y_shift_low_inverse[1]` to `u_eigen.u_angle.x[31]`; release 1.0 +0.036 ns), hold +0.100 ns at fast, +0.209 ns at slow; recovery and removal met | r37 |
+| Setup and hold, every mode and corner (sign-off `slack`) | >= 0 | met: setup +0.037 ns at slow in func (`u_eigen.u_angle.y_shift_low_inverse[1]` to `u_eigen.u_angle.x[31]`; release 1.0 +0.036 ns), hold +0.086 ns at fast in capture (`scan_en`), +0.100 ns in func and shift, +0.209 ns at slow; recovery and removal met | r43 (r37 and r42 the same without the `scan_en` paths) |
+| Scan-enable paths in capture (sign-off `slack`, `make eco-scan-enable`) | >= 0, `scan_en` 10 ns after the scan clock edge at most | met: all 10,326 `SCE` pins timed from `scan_en` at slow, typical and fast; worst setup +23.47 ns at slow (`u_eigen_clock_gate`), worst hold +0.086 ns at fast (`u_covariance.bank_register[92]`); before the change none was timed in any mode (r42) | r43 at 5de4bfa; r42 at d381db0 |
 | Slew, capacitance, fanout (sign-off `electrical`) | within the limits | met: worst slew bank 1 `A_DIN[52]` 0.582 of 0.595 ns at slow, worst capacitance 292 of 300 fF, fanout 8 of 8, as in release 1.0 (r35 on the same layout) | r37 |
 | Antenna values in the LEF view | every signal pin | 880 of 883 pins (`pprot[2:0]` reach nothing); check-views recomputes them from the final database, 5,563 values, largest difference below 0.000001 um2; the Liberty views hold to their sessions as in release 1.0 (1,359 arcs a corner) | r37 |
 | The kit's extra DRC rules | no marker | on release 1.1's GDS the main decks and four of the six extra decks (LU.a, LU.d, LU.d1 and the metal rules) find no marker; the NWell and Activ deck (181 rules) and the LU.c and pSD deck had not ended after 4 h, and are not run; on release 1.0's GDS the same four extra decks and the main decks found none, and the two long decks had not ended after 2 h 40 min | r32, r36 |
@@ -175,8 +190,16 @@ register comparison needs.
 Open at release 1.1, each written down here and in the records:
 
 - Release 1.1's release run r38 ran in r37's checkout at aedc314 with
-  r37's record, which later commits add to `runs/signoff.csv` unchanged,
-  and on r37's layout; later commits change records and documents only.
+  r37's record and on r37's layout. The configuration that times `scan_en`
+  in capture (5de4bfa) has had a whole sign-off run with `--record` (r43),
+  whose figures `runs/signoff.csv` now holds, but no release run
+  (`--release`) yet. r43 ran the sign-off step and release 1.1's own checks
+  on r39's layout, and release 1.0's sign-off run and own checks were not
+  run again on r39, whose routed rounds and release 1.1 timing equal r29's
+  and r37's.
+- `eco/view_sdc.tcl` repeats six lines of `flow/tcl/view_sdc.tcl`, since
+  release 1.0's stage scripts stay as they are; `eco/final.tcl` likewise
+  repeats the write and extraction lines of `flow/tcl/final.tcl`.
 - The kit's extra DRC decks for NWell and Activ (181 rules) and for LU.c,
   LU.c1 and pSD.e to pSD.g had not ended after 2 h 40 min on release 1.0's
   GDS (run r32, stopped when memory ran out) and after 4 h on release
@@ -209,8 +232,8 @@ Open at release 1.1, each written down here and in the records:
   session inserted: cells that existed before it moved 15.7 um at most (a
   probe on r28's `8_route.odb` and the session's database); which inserted
   cell, and why, was not read, and the capture session was not probed.
-- Runs r28 and r29 used 14 threads and gave the same figures; runs up to
-  r27 used 8. Release 1.1's router runs at 6 threads whatever `THREADS` is,
+- Runs r28, r29 and r39 used 14 threads and gave the same figures; runs up
+  to r27 used 8. Release 1.1's router runs at 6 threads whatever `THREADS` is,
   and r34 and r37 gave the same layout.
 - The capture and read latencies are measured in the unit benches of `make
   latency` on the RTL at LAGS 4 only, not on a netlist and not at the ports,
@@ -283,7 +306,7 @@ project's own checks 58 minutes more.
 | `make latency` | the capture and read latencies in the datapath unit benches, with a self-test of RTL copies that must fail (`doc/verification.rst`, Latencies and throughput) |
 | `make eco-place eco-route eco-final eco-gds eco-views` | release 1.1's stages on release 1.0's final database, each saving a database in `build/dfa_eco`, and its views with antenna values in `build/dfa_eco/views` |
 | `make eco-deck`, `make eco-rtl` | the strict antenna deck for release 1.1's sign-off, written from the kit's deck into `build/dfa_eco/decks`, and release 1.0's RTL with release 1.1's assertions (`eco/rtl.patch`) in `build/dfa_eco/rtl`, shown to read the same in synthesis |
-| `make eco-signoff-run` and the `eco-` checks | release 1.1's sign-off (`signoff/dfa_eco.toml`) and the project's own checks on its layout, views and netlist, with the spare cells counted |
+| `make eco-signoff-run` and the `eco-` checks | release 1.1's sign-off (`signoff/dfa_eco.toml`) and the project's own checks on its layout, views and netlist, with the spare cells counted; `make eco-scan-enable` holds the sign-off's capture tables to a path from `scan_en` at every `SCE` pin |
 | `make drc-extra` | the kit's extra DRC rule decks on release 1.1's GDS through the sign-off's drc check (hours; outside `make signoff`) |
 | `make signoff` | both releases from a clean checkout: release 1.0's layout, GDS, views, sign-off run and own checks, then release 1.1's change, GDS, views, sign-off run and own checks; with `RECORD=1` the sign-off runs record their figures in `runs/signoff.csv`, with `RELEASE=1` they are release runs (`signoff run --release`) |
 | `make picture` | the layout pictures in `runs/`, of release 1.1 with `PICTURE_BUILD=build/dfa_eco` |
