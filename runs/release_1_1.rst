@@ -398,5 +398,8 @@ record: ``hold_slack_ns`` went from 0.100174 to 0.086438 and
 other figure of release 1.1 stayed. The project's own checks of release 1.1
 (``eco-check-views``, ``eco-final-macros``, ``eco-final-floorplan``,
 ``eco-check-clocks``, ``eco-density``, ``eco-final-scan``, ``eco-xsim`` and
-``eco-scan-enable``) passed on r39's layout with the views of 5de4bfa. No
-release run (``--release``) of this configuration has been made.
+``eco-scan-enable``) passed on r39's layout with the views of 5de4bfa.
+Run r44, ``signoff run signoff/dfa_eco.toml --release -j 14`` at 22c5386
+with r43's record on the same layout, ended ``SIGNOFF PASS dfa_eco: 31
+passed; not applicable: rebuilt, levels, faults`` in 67 minutes, with
+``record`` 17 of 17.

@@ -539,6 +539,17 @@ database, and sign-off is the ``slack`` check.
 .. list-table::
    :header-rows: 1
 
+   * - r44
+     - ``signoff run signoff/dfa_eco.toml --release -j 14`` at 22c5386 on r39's release 1.1 layout, with r43's record
+     - SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults; the release run of release 1.1 with ``scan_en`` timed in capture
+     - +0.037 (sign-off)
+     - 0
+     - +0.086 fast (sign-off)
+     - not run (r39's layout)
+     - ``routing``, ``lvs``, ``antenna`` and ``drc`` pass
+     - r37's
+     - r37's
+     - ``record`` 17 of 17 against r43's figures, 67 minutes
    * - Run
      - Placed
      - Tree

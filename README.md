@@ -55,7 +55,10 @@ corner, and run r43, `make eco-signoff-run RECORD=1` at 5de4bfa, ended
 gates) timed from `scan_en` at slow, typical and fast: setup +23.47 ns at
 slow, hold +0.086 ns at fast, which is now the block's worst hold slack. The
 project's own checks on release 1.1 passed on r39's layout with the views
-of 5de4bfa (`runs/release_1_1.rst`, Run r42 and run r43).
+of 5de4bfa, and run r44, `signoff run signoff/dfa_eco.toml --release` at
+22c5386 with r43's record, ended `SIGNOFF PASS dfa_eco: 31 passed; not
+applicable: rebuilt, levels, faults` (`runs/release_1_1.rst`, Run r42 and
+run r43).
 
 **Release 1.0** is commit b1a0b70, signed off. Run r29,
 `make signoff THREADS=14 RELEASE=1` in a clean checkout at c74cbe1 with
@@ -191,12 +194,13 @@ Open at release 1.1, each written down here and in the records:
 
 - Release 1.1's release run r38 ran in r37's checkout at aedc314 with
   r37's record and on r37's layout. The configuration that times `scan_en`
-  in capture (5de4bfa) has had a whole sign-off run with `--record` (r43),
-  whose figures `runs/signoff.csv` now holds, but no release run
-  (`--release`) yet. r43 ran the sign-off step and release 1.1's own checks
-  on r39's layout, and release 1.0's sign-off run and own checks were not
-  run again on r39, whose routed rounds and release 1.1 timing equal r29's
-  and r37's.
+  in capture (5de4bfa) was signed off by r43 with `--record`, whose
+  figures `runs/signoff.csv` holds, and its release run r44 at 22c5386 on
+  r39's layout ended `SIGNOFF PASS dfa_eco: 31 passed; not applicable:
+  rebuilt, levels, faults` (record 17 of 17). r43 and r44 ran the sign-off
+  and release 1.1's own checks on r39's layout; release 1.0's sign-off run
+  and own checks were not run again on r39, whose routed rounds and
+  release 1.1 timing equal r29's and r37's.
 - `eco/view_sdc.tcl` repeats six lines of `flow/tcl/view_sdc.tcl`, since
   release 1.0's stage scripts stay as they are; `eco/final.tcl` likewise
   repeats the write and extraction lines of `flow/tcl/final.tcl`.
