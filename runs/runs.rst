@@ -529,16 +529,6 @@ Instances count every placed instance, macros included.
      - r37's
      - r37's
      - 10,326 ``SCE`` pins timed from ``scan_en`` at every corner, setup +23.47 ns, hold +0.086 ns; ``make eco-scan-enable``, ``eco-check-views`` and the other own checks of release 1.1 pass
-Setup at slow in func by stage, worst slack in ns, for the runs that reached
-the clock tree from r16 on. Placed is the placement stage's last repair with
-ideal clocks. Tree and global route give the stage's figure before and after
-its own repair. Routed is the extraction that the routed repair reads, then
-its estimate after the repair. Final is the flow's report on the final
-database, and sign-off is the ``slack`` check.
-
-.. list-table::
-   :header-rows: 1
-
    * - r44
      - ``signoff run signoff/dfa_eco.toml --release -j 14`` at 22c5386 on r39's release 1.1 layout, with r43's record
      - SIGNOFF PASS dfa_eco: 31 passed; not applicable: rebuilt, levels, faults; the release run of release 1.1 with ``scan_en`` timed in capture
@@ -550,6 +540,16 @@ database, and sign-off is the ``slack`` check.
      - r37's
      - r37's
      - ``record`` 17 of 17 against r43's figures, 67 minutes
+Setup at slow in func by stage, worst slack in ns, for the runs that reached
+the clock tree from r16 on. Placed is the placement stage's last repair with
+ideal clocks. Tree and global route give the stage's figure before and after
+its own repair. Routed is the extraction that the routed repair reads, then
+its estimate after the repair. Final is the flow's report on the final
+database, and sign-off is the ``slack`` check.
+
+.. list-table::
+   :header-rows: 1
+
    * - Run
      - Placed
      - Tree
